@@ -2,7 +2,7 @@
 
 PROJECT := $(CURDIR)
 FLOW_HOME ?= /opt/orfs/flow
-BUILD := $(PROJECT)/build/flow
+BUILD ?= $(PROJECT)/build/flow
 NUM_CORES ?= 4
 
 # The platform overwrites DONT_USE_CELLS, so the list is passed on the command
@@ -20,12 +20,17 @@ TILE_RESULTS := $(BUILD)/rxeq_tile/results
 TOP_RESULTS := $(BUILD)/rxeq_top/results
 TILE_ABSTRACT := $(BUILD)/rxeq_tile/views
 
-.PHONY: tile-synth tile-floorplan tile-place tile-abstract
-.PHONY: top-synth top-floorplan top-place
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: flow-dates
 .PHONY: flow-check ci-flow clean-flow
 
+# Inputs take their last commit's date, so a new checkout reruns nothing.
+flow-dates:
+	bash flow/scripts/restore_dates.sh
+
 # tile
-tile-synth:
+tile-synth: flow-dates
 	$(call orfs,rxeq_tile) synth
 	$(call orfs,rxeq_tile) run RUN_SCRIPT=$(PROJECT)/flow/scripts/cell_count.tcl RUN_LOG_NAME_STEM=cell_count
 
@@ -38,9 +43,18 @@ tile-place: tile-floorplan
 	$(call orfs,rxeq_tile) run RUN_SCRIPT=$(PROJECT)/flow/scripts/cell_count.tcl RUN_LOG_NAME_STEM=cell_count_placed \
 		COUNT_STAGE=3_place
 
+tile-cts: tile-place
+	$(call orfs,rxeq_tile) cts
+
+tile-route: tile-cts
+	$(call orfs,rxeq_tile) route
+
+tile-final: tile-route
+	$(call orfs,rxeq_tile) finish
+
 # Timing views (slow, fast, typical) are written one corner a session. With both corners loaded the
 # fast view takes the slow clock-to-output and hides hold at the top.
-tile-abstract: tile-place
+tile-abstract: tile-final
 	mkdir -p $(TILE_ABSTRACT)
 	$(call orfs,rxeq_tile) run RUN_SCRIPT=$(PROJECT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
 		ABSTRACT_DIR=$(TILE_ABSTRACT) ABSTRACT_CORNER=slow
@@ -50,7 +64,7 @@ tile-abstract: tile-place
 		ABSTRACT_DIR=$(TILE_ABSTRACT) ABSTRACT_CORNER=typical
 
 # top, with 16 tile abstracts
-top-synth: $(TILE_ABSTRACT)/rxeq_tile.lef
+top-synth: flow-dates $(TILE_ABSTRACT)/rxeq_tile.lef
 	$(call orfs,rxeq_top) synth TILE_ABSTRACT=$(TILE_ABSTRACT)
 	$(call orfs,rxeq_top) run RUN_SCRIPT=$(PROJECT)/flow/scripts/cell_count.tcl RUN_LOG_NAME_STEM=cell_count \
 		TILE_ABSTRACT=$(TILE_ABSTRACT)
@@ -64,6 +78,15 @@ top-place: top-floorplan
 		TILE_ABSTRACT=$(TILE_ABSTRACT)
 	$(call orfs,rxeq_top) run RUN_SCRIPT=$(PROJECT)/flow/scripts/cell_count.tcl RUN_LOG_NAME_STEM=cell_count_placed \
 		COUNT_STAGE=3_place TILE_ABSTRACT=$(TILE_ABSTRACT)
+
+top-cts: top-place
+	$(call orfs,rxeq_top) cts TILE_ABSTRACT=$(TILE_ABSTRACT)
+
+top-route: top-cts
+	$(call orfs,rxeq_top) route TILE_ABSTRACT=$(TILE_ABSTRACT)
+
+top-final: top-route
+	$(call orfs,rxeq_top) finish TILE_ABSTRACT=$(TILE_ABSTRACT)
 
 $(TILE_ABSTRACT)/rxeq_tile.lef:
 	$(MAKE) tile-abstract

@@ -54,3 +54,20 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
+
+# wire parasitics
+export LAYER_PARASITICS_FILE = $(TILE_DIR)/setRC.tcl
+
+# clock tree
+# Large LVT buffers on M5 keep the tree from the south-edge pin near 150 ps.
+# Repair waits for the tree, so post_cts.tcl can read the port budgets
+# against it.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export LEVEL_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 5
+
+# routing and finish
+export SKIP_REPORT_METRICS = 1

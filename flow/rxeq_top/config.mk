@@ -64,3 +64,19 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# clock tree
+# The tiles' views carry their own insertion (min and max clock tree path),
+# so the tree builder hangs the tiles' clock pins that much earlier than the
+# top's registers. Repair waits for the tree, so post_cts.tcl can read the
+# port budgets against it.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export LEVEL_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 5
+
+# routing and finish
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/setRC.tcl
+export SKIP_REPORT_METRICS = 1

@@ -5,3 +5,6 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-03
 set_layer_rc -layer M9 -resistance 8.9e-03
+
+# The clock tree runs on M4 and M5 in the strips and channels.
+set_wire_rc -clock -layer M5
