@@ -112,6 +112,23 @@ clean-flow:
 four-state:
 	bash tests/four_state/run.sh
 
+# Flat timing of the top with its 16 tiles as netlists, against sign-off of
+# each level. flat-clocks judges clock insertion and skew from the same
+# sessions, so it runs after flat-timing.
+.PHONY: flat-timing flat-clocks
+flat-timing:
+	python3 tests/flat_timing/flat_timing.py $(FLAT_ARGS)
+
+flat-clocks:
+	python3 tests/flat_timing/clock_skew.py $(FLAT_ARGS)
+
+# targets that sign-off does not measure, on the final databases, and the bad
+# inputs that each of their checks must refuse
+.PHONY: targets
+targets:
+	TILE_ODB=$(TILE_RESULTS)/6_final.odb TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+		TOP_ODB=$(TOP_RESULTS)/6_final.odb bash tests/targets/run.sh
+
 # the project's test command, as CI runs it
 .PHONY: ci
 ci:

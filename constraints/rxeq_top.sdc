@@ -32,29 +32,30 @@ set core_reference [at_mean_arrival clk_core]
 set bus_reference [at_mean_arrival hclk]
 
 # In shift mode every port gets 20% of its clock's period.
-proc port_budget {func_delay period} {
-    if {$::mode eq "shift"} {
+# The flow sources this file inside a procedure, so the mode is passed in.
+proc port_budget {mode func_delay period} {
+    if {$mode eq "shift"} {
         return [expr {0.2 * $period}]
     }
     return $func_delay
 }
 
 # comparator bank and DAC codes
-set_input_delay -max [port_budget 360 $core_period] {*}$core_reference [get_ports cmp_therm*]
+set_input_delay -max [port_budget $mode 360 $core_period] {*}$core_reference [get_ports cmp_therm*]
 set_input_delay -min 0 {*}$core_reference [get_ports cmp_therm*]
-set_output_delay -max [port_budget 400 $core_period] {*}$core_reference [get_ports dac_code*]
+set_output_delay -max [port_budget $mode 400 $core_period] {*}$core_reference [get_ports dac_code*]
 set_output_delay -min 0 {*}$core_reference [get_ports dac_code*]
 
 # decision bus
-set_output_delay -max [port_budget 450 $core_period] {*}$core_reference [get_ports {dec_sym* dec_valid}]
+set_output_delay -max [port_budget $mode 450 $core_period] {*}$core_reference [get_ports {dec_sym* dec_valid}]
 set_output_delay -min 0 {*}$core_reference [get_ports {dec_sym* dec_valid}]
 
 # AHB-Lite
 set bus_inputs [get_ports {hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
 set bus_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
-set_input_delay -max [port_budget 1350 $bus_period] {*}$bus_reference $bus_inputs
+set_input_delay -max [port_budget $mode 1350 $bus_period] {*}$bus_reference $bus_inputs
 set_input_delay -min 0 {*}$bus_reference $bus_inputs
-set_output_delay -max [port_budget 1350 $bus_period] {*}$bus_reference $bus_outputs
+set_output_delay -max [port_budget $mode 1350 $bus_period] {*}$bus_reference $bus_outputs
 set_output_delay -min 0 {*}$bus_reference $bus_outputs
 
 # scan

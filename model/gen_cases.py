@@ -1149,6 +1149,31 @@ def top_close_targets():
     return run
 
 
+def top_reset_at_launch():
+    params = Params(seed=0x3C6EF372, hpre=4, h0=104, h1=22, h2=-6, noise=36, delay=3,
+                    cycles=700)
+    run = TopRun("reset_at_launch", params)
+    start(run)
+    status(run, 1)
+
+    # A core read driven 6 cycles after rst_core_n falls has its address phase taken at the
+    # hclk edge that also loads the core's reset flag into the second synchroniser stage. The
+    # slave takes it with the bridge still up and finds the bridge down in its launch cycle.
+    # Offsets 5 and 7 cover an hclk edge that meets a core edge.
+    for offset in (5, 6, 7):
+        run.reset_event(top.KIND_CORE_RESET_LOW, "bridge going down")
+        run.wait(offset)
+        run.read(top.ADDRESS_CTRL, gap=0, response=top.ERROR, effect=False,
+                 note="taken as the bridge goes down")
+        run.wait(30 - offset)
+        run.reset_event(top.KIND_CORE_RESET_HIGH)
+        run.wait(111)
+        status(run, 1)
+    run.read(top.ADDRESS_CTRL)
+    params.window = (40, params.cycles - 20)
+    return run.finish()
+
+
 TOP_RUNS = {
     "workload": top_workload,
     "reset_core": top_reset_core,
@@ -1157,6 +1182,7 @@ TOP_RUNS = {
     "settle_short": top_settle_short,
     "settle_long": top_settle_long,
     "close_targets": top_close_targets,
+    "reset_at_launch": top_reset_at_launch,
 }
 
 

@@ -32,3 +32,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains of the top are put in after synthesis"
+
+# Coverage points that no input of the block reaches
+[[coverage.exclude]]
+module = "rxeq_ahb_slave"
+text = ["default: begin"]
+reason = "the state register is reset to IDLE and loaded only with the five named states, so codes 5 to 7 never occur"
+
+[[coverage.exclude]]
+module = "rxeq_access_port"
+text = ["request_op == OP_READ_CLEAR && !is_entry"]
+reason = "in the block the only read and clear is the one CLEAR_CMD sends, whose counter address has bit 4 low, so this refusal is reached only in the tile bench"
+
+[[coverage.exclude]]
+module = "rxeq_level_rf"
+text = ["(&top) ? 16'hffff"]
+reason = "the engine clears each tile's counters once every 16 visits of at most 305 cycles, so no counter in the block passes about 29,300 hits and the saturation is reached only in the tile bench"

@@ -26,9 +26,9 @@ vectors_current() {
 }
 
 # benches and mutants run beside the flow
-signoff run signoff/rxeq_tile.toml --only lock,design,bench,mutants -j 3 --out build/signoff/ci_tile > build/ci/signoff_tile.log 2>&1 &
+signoff run signoff/rxeq_tile.toml --only lock,design,bench,mutants,coverage -j 3 --out build/signoff/ci_tile > build/ci/signoff_tile.log 2>&1 &
 tile_function=$!
-signoff run signoff/rxeq_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_top > build/ci/signoff_top.log 2>&1 &
+signoff run signoff/rxeq_top.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_top > build/ci/signoff_top.log 2>&1 &
 top_function=$!
 
 step model_tests python3 -m pytest -q model/test_model.py
