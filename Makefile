@@ -91,6 +91,31 @@ top-final: top-route
 $(TILE_ABSTRACT)/rxeq_tile.lef:
 	$(MAKE) tile-abstract
 
+# hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC and pin order
+HANDOFF := $(PROJECT)/build/handoff
+.PHONY: handoff tile-handoff top-handoff
+
+tile-handoff: tile-abstract
+	mkdir -p $(HANDOFF)/rxeq_tile
+	$(call orfs,rxeq_tile) run RUN_SCRIPT=$(PROJECT)/flow/scripts/pin_order.tcl RUN_LOG_NAME_STEM=pin_order \
+		PIN_ORDER_FILE=$(HANDOFF)/rxeq_tile/rxeq_tile.pins
+	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/rxeq_tile/rxeq_tile.gds
+	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/rxeq_tile/rxeq_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/rxeq_tile/rxeq_tile.spef
+	cp $(TILE_ABSTRACT)/rxeq_tile.lef $(TILE_ABSTRACT)/rxeq_tile_*.lib $(HANDOFF)/rxeq_tile/
+	cp constraints/rxeq_tile.sdc $(HANDOFF)/rxeq_tile/
+
+top-handoff: top-final
+	mkdir -p $(HANDOFF)/rxeq_top
+	$(call orfs,rxeq_top) run RUN_SCRIPT=$(PROJECT)/flow/scripts/pin_order.tcl RUN_LOG_NAME_STEM=pin_order \
+		PIN_ORDER_FILE=$(HANDOFF)/rxeq_top/rxeq_top.pins TILE_ABSTRACT=$(TILE_ABSTRACT)
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/rxeq_top/rxeq_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/rxeq_top/rxeq_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/rxeq_top/rxeq_top.spef
+	cp constraints/rxeq_top.sdc $(HANDOFF)/rxeq_top/
+
+handoff: tile-handoff top-handoff
+
 # checks of the placed design against the floorplan and scan targets
 flow-check:
 	openroad -python -exit tests/flow_check/check_flow.py --level rxeq_tile --odb $(TILE_RESULTS)/3_place.odb
@@ -111,6 +136,14 @@ clean-flow:
 .PHONY: four-state
 four-state:
 	bash tests/four_state/run.sh
+
+# scan shift through every chain of both final netlists, and broken copies that must fail
+SCAN_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
+SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+
+.PHONY: scan-shift
+scan-shift:
+	bash tests/scan_shift/run.sh $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST)
 
 # Flat timing of the top with its 16 tiles as netlists, against sign-off of
 # each level. flat-clocks judges clock insertion and skew from the same

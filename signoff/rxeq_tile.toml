@@ -7,6 +7,11 @@ synth = "build/flow/rxeq_tile/results/1_2_yosys.v"
 odb = "build/flow/rxeq_tile/results/6_final.odb"
 gds = "build/flow/rxeq_tile/results/6_final.gds"
 
+# The tile bench's random traffic with both loops enabled in turns stands
+# for the sustained workload, which only the top bench runs.
+[power]
+workload = "test=basic"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rxeq_tile.sdc"]
