@@ -104,6 +104,8 @@ tile-handoff: tile-abstract
 	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/rxeq_tile/rxeq_tile.spef
 	cp $(TILE_ABSTRACT)/rxeq_tile.lef $(TILE_ABSTRACT)/rxeq_tile_*.lib $(HANDOFF)/rxeq_tile/
 	cp constraints/rxeq_tile.sdc $(HANDOFF)/rxeq_tile/
+	bash tests/targets/rf_timing.sh --netlist $(TILE_RESULTS)/6_final.v --spef $(TILE_RESULTS)/6_final.spef \
+		--report $(HANDOFF)/rxeq_tile/rxeq_tile_register_file_timing.rpt
 
 top-handoff: top-final
 	mkdir -p $(HANDOFF)/rxeq_top
@@ -115,6 +117,18 @@ top-handoff: top-final
 	cp constraints/rxeq_top.sdc $(HANDOFF)/rxeq_top/
 
 handoff: tile-handoff top-handoff
+
+# Both levels from a clean checkout to GDS, sign-off of each, then the
+# project's own checks. Every step runs, and the target fails if any failed.
+.PHONY: signoff
+signoff: tile-abstract top-final
+	status=0; \
+	signoff run signoff/rxeq_tile.toml -j 4 --out build/signoff/rxeq_tile || status=1; \
+	signoff run signoff/rxeq_top.toml -j 8 --out build/signoff/rxeq_top || status=1; \
+	for check in scan-shift flat-timing flat-clocks targets four-state; do \
+		$(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
 
 # checks of the placed design against the floorplan and scan targets
 flow-check:
