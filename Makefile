@@ -88,8 +88,23 @@ top-route: top-cts
 top-final: top-route
 	$(call orfs,rxeq_top) finish TILE_ABSTRACT=$(TILE_ABSTRACT)
 
-$(TILE_ABSTRACT)/rxeq_tile.lef:
+$(BUILD)/rxeq_tile/views/rxeq_tile.lef:
 	$(MAKE) tile-abstract
+
+# Views of the placed tile, so that the top's synthesis can start without the
+# routed tile (CI)
+TILE_PLACED_VIEWS := $(BUILD)/rxeq_tile/views_placed
+.PHONY: tile-abstract-placed
+tile-abstract-placed: tile-place
+	mkdir -p $(TILE_PLACED_VIEWS)
+	for corner in slow fast typical; do \
+		$(call orfs,rxeq_tile) run RUN_SCRIPT=$(PROJECT)/flow/scripts/write_abstract.tcl \
+			RUN_LOG_NAME_STEM=abstract_placed_$$corner ABSTRACT_DIR=$(TILE_PLACED_VIEWS) \
+			ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=3_place || exit 1; \
+	done
+
+$(TILE_PLACED_VIEWS)/rxeq_tile.lef:
+	$(MAKE) tile-abstract-placed
 
 # hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC and pin order
 HANDOFF := $(PROJECT)/build/handoff

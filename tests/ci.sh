@@ -37,7 +37,7 @@ step bridge bash tests/bridge/run.sh
 step four_state bash tests/four_state/run.sh
 step flow_tile_global_place make ci-flow NUM_CORES=4
 step early_tile signoff run signoff/rxeq_tile.toml --early build/flow/rxeq_tile/results/3_3_place_gp.odb -j 4 --out build/signoff/ci_tile_early
-step flow_top_synth make top-synth NUM_CORES=4
+step flow_top_synth make top-synth NUM_CORES=4 TILE_ABSTRACT="$PWD/build/flow/rxeq_tile/views_placed"
 step early_top signoff run signoff/rxeq_top.toml --early build/flow/rxeq_top/results/1_2_yosys.v -j 4 --out build/signoff/ci_top_early
 
 step function_tile wait $tile_function
