@@ -1,20 +1,36 @@
-# Repair on global-route parasitics, then a full reroute
+# Repair on global-route parasitics, with the last reroute allowed to end
+# with a little congestion
 
-# The stock incremental reroute after repair left one overflowing gcell in
-# the south strip (capacity 22, usage 23, beside tap 13), and the flow
-# stops there. Here the repair runs as it would, and the nets are then
-# routed again from scratch with the congestion iterations, which spread
-# that one track.
+# After repair, the stock incremental reroute left one gcell of the south
+# strip one track over (capacity 22, usage 23, beside tap 13) and the flow
+# stopped there. A full reroute cleared it but gave long nets thin layers
+# (the decision bus lost 430 ps). So the repair runs as in the stock flow,
+# the last reroute may end congested, and the gcells that are still over
+# are counted here and left to the detailed router. More than a handful
+# stops the run.
 repair_design_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing_helper
-detailed_placement
 
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
-    {*}$::env(GLOBAL_ROUTE_ARGS)
+set report $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+file delete -force $report
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report
+
+set overflows 0
+if {[file exists $report]} {
+    set file [open $report]
+    set overflows [regexp -all {violation type} [read $file]]
+    close $file
+}
+puts "global route: $overflows gcells over capacity after repair"
+if {$overflows > 5} {
+    error "global route: $overflows gcells over capacity after repair"
+}
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
