@@ -1,0 +1,124 @@
+#!/usr/bin/env python3
+"""Clock insertion and skew over every clk_core register of the top and its tiles, from the flat func sessions."""
+
+import argparse
+import statistics
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+
+
+class Failure(Exception):
+    pass
+
+
+def arguments():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default="build/flat_timing", help="the folder of flat_timing.py")
+    parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
+    parser.add_argument("--tiles", type=int, default=16, help="rxeq_tile instances expected in the top")
+    parser.add_argument("--max-insertion-ps", type=float, default=600.0)
+    parser.add_argument("--max-skew-ps", type=float, default=100.0)
+    return parser.parse_args()
+
+
+def arrivals(folder, sources):
+    """{pin: arrival in ps} from one func session, which must have ended and be newer than its inputs."""
+    table, results = folder / "arrivals.tsv", folder / "results.txt"
+    for path in (table, results):
+        if not path.is_file():
+            raise Failure(f"no {path}: run flat_timing.py first")
+        if any(source.stat().st_mtime > path.stat().st_mtime for source in sources):
+            raise Failure(f"{path} is older than its inputs: run flat_timing.py again")
+    found = {}
+    lines = table.read_text().splitlines()
+    if not lines or lines[0] != "pin\tarrival_ps":
+        raise Failure(f"{table} has no header")
+    for number, line in enumerate(lines[1:], 2):
+        try:
+            pin, value = line.split("\t")
+            found[pin] = float(value)
+        except ValueError:
+            raise Failure(f"{table} line {number} is not a pin and a number: {line!r}")
+    counted = dict(line.partition(" ")[::2] for line in results.read_text().splitlines())
+    if counted.get("registers") != str(len(found)):
+        raise Failure(f"{table} holds {len(found)} registers, and {results} says {counted.get('registers')}")
+    return found, counted.get("tiles", "").split()
+
+
+def main():
+    options = arguments()
+    out = Path(options.out) if Path(options.out).is_absolute() else ROOT / options.out
+    listing = out / "sessions" / "sources.txt"
+    if not listing.is_file():
+        raise Failure(f"no {listing}: run flat_timing.py first")
+    sources = [Path(line) for line in listing.read_text().splitlines() if line]
+    missing = [str(source) for source in sources if not source.is_file()]
+    if missing:
+        raise Failure("inputs of the sessions are gone: " + ", ".join(missing))
+
+    measured, tiles = {}, None
+    for corner in options.corners:
+        measured[corner], tiles = arrivals(out / "sessions" / f"func_{corner}", sources)
+    pins = set(next(iter(measured.values())))
+    for corner, found in measured.items():
+        if set(found) != pins:
+            raise Failure(f"the corners time different registers ({corner}: {len(found)}, others: {len(pins)})")
+    if len(tiles) != options.tiles:
+        raise Failure(f"the sessions found {len(tiles)} tiles, expected {options.tiles}")
+
+    # registers by the tile instance that holds them, or top
+    groups = {name: [] for name in ["top"] + tiles}
+    for pin in pins:
+        first = pin.split("/", 1)[0]
+        groups[first if first in groups and "/" in pin else "top"].append(pin)
+    empty = [name for name, members in groups.items() if not members]
+    if empty:
+        raise Failure("no clk_core register in " + ", ".join(empty))
+    sizes = {len(groups[tile]) for tile in tiles}
+    if len(sizes) != 1:
+        raise Failure(f"the tiles hold different numbers of registers: {sorted(sizes)}")
+
+    print("Clock arrival at every clk_core register, func mode, from the clk_core port")
+    print("(late arrival of the rising edge with the OCV derate, in ps)")
+    print()
+    print(f"{'corner':6} {'registers':>9} {'min':>7} {'mean':>7} {'insertion':>9} {'skew':>7}")
+    failures = []
+    for corner, found in measured.items():
+        values = list(found.values())
+        insertion, skew = max(values), max(values) - min(values)
+        print(f"{corner:6} {len(values):9} {min(values):7.1f} {statistics.mean(values):7.1f} {insertion:9.1f} {skew:7.1f}")
+        latest, earliest = max(found, key=found.get), min(found, key=found.get)
+        if insertion > options.max_insertion_ps:
+            failures.append(f"{corner}: insertion {insertion:.1f} ps over {options.max_insertion_ps:g}, at {latest}")
+        if skew > options.max_skew_ps:
+            failures.append(f"{corner}: skew {skew:.1f} ps over {options.max_skew_ps:g}, "
+                            f"from {earliest} ({found[earliest]:.1f}) to {latest} ({found[latest]:.1f})")
+
+    print()
+    header = "".join(f" {corner + ' min':>8} {'mean':>7} {'max':>7} {'spread':>7}" for corner in measured)
+    print(f"{'registers of':12} {'count':>6}{header}")
+    for name in ["top"] + tiles:
+        row = f"{name:12} {len(groups[name]):6}"
+        for found in measured.values():
+            values = [found[pin] for pin in groups[name]]
+            row += f" {min(values):8.1f} {statistics.mean(values):7.1f} {max(values):7.1f} {max(values) - min(values):7.1f}"
+        print(row)
+    print()
+    if failures:
+        print(f"CLOCK SKEW FAIL: {len(failures)} figures over their limits")
+        for failure in failures:
+            print("  " + failure)
+        return 1
+    print(f"CLOCK SKEW PASS: insertion at most {options.max_insertion_ps:g} ps and skew at most "
+          f"{options.max_skew_ps:g} ps at {', '.join(measured)}")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Failure as failure:
+        print(f"CLOCK SKEW FAIL: {failure}")
+        sys.exit(1)
