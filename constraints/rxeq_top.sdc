@@ -59,8 +59,8 @@ set_output_delay -max [port_budget $mode 1350 $bus_period] {*}$bus_reference $bu
 set_output_delay -min 0 {*}$bus_reference $bus_outputs
 
 # scan
-# Chains 0 to 33 run on clk_core and chain 34 on hclk. scan_en is timed
-# against each clock that it enables.
+# Chains 0 to 33 run on clk_core and chain 34 on hclk. scan_en takes
+# clk_core, and its paths into hclk registers fall under the crossing bound.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 34} {incr chain} {
@@ -75,13 +75,6 @@ set_input_delay -max [expr {0.2 * $bus_period}] {*}$bus_reference [get_ports {sc
 set_input_delay -min 0 {*}$bus_reference [get_ports {scan_in[34]}]
 set_output_delay -max [expr {0.2 * $bus_period}] {*}$bus_reference [get_ports {scan_out[34]}]
 set_output_delay -min 0 {*}$bus_reference [get_ports {scan_out[34]}]
-set_input_delay -add_delay -max [expr {0.2 * $bus_period}] {*}$bus_reference [get_ports scan_en]
-set_input_delay -add_delay -min 0 {*}$bus_reference [get_ports scan_en]
-# scan_en reaches the hclk registers under its own hclk input delay, so its
-# clk_core launch into them is not a crossing.
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks hclk]
-# Same for its hclk launch into the clk_core registers.
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk_core]
 
 if {$mode eq "func" && [info exists ::env(SIGNOFF_MODE)]} {
     # scan_en is held low in functional operation; the shift mode times it.
@@ -95,6 +88,10 @@ if {$mode eq "func" && [info exists ::env(SIGNOFF_MODE)]} {
     set_multicycle_path -setup 11 -from [get_ports scan_en] -to [get_clocks clk_core]
     # Hold on scan_en stays at the launching edge.
     set_multicycle_path -hold 10 -from [get_ports scan_en] -to [get_clocks clk_core]
+    # Into the hclk registers the crossing bound would count the input delay
+    # from the mean core arrival (about 600 ps), which leaves scan_en a few
+    # tens of ps. It gets the same 11 core cycles there.
+    set_max_delay [expr {11 * $core_period}] -from [get_ports scan_en] -to [get_clocks hclk]
 }
 
 # core reset
