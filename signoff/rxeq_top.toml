@@ -2,6 +2,9 @@
 include = "signoff/rxeq_top.limits.toml"
 design = "designs/rxeq_top.json"
 
+# The top's gate-level runs simulate 16 tiles beside its netlist.
+patience = 4
+
 [files]
 synth = "build/flow/rxeq_top/results/1_2_yosys.v"
 odb = "build/flow/rxeq_top/results/6_final.odb"
@@ -20,6 +23,7 @@ name = "rxeq_tile"
 lef = "build/flow/rxeq_tile/views/rxeq_tile.lef"
 gds = "build/flow/rxeq_tile/results/6_final.gds"
 lib = { slow = "build/flow/rxeq_tile/views/rxeq_tile_slow.lib", fast = "build/flow/rxeq_tile/views/rxeq_tile_fast.lib", typical = "build/flow/rxeq_tile/views/rxeq_tile_typical.lib" }
+report = "build/signoff/rxeq_tile/report.json"
 
 [[crossing]]
 scheme = "reset"

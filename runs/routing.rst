@@ -1,0 +1,87 @@
+Clock trees and routing of both levels
+======================================
+
+Both levels went from their placed databases through clock tree synthesis, timing repair at
+both corners with the constraints read again against the built tree, global and detailed
+routing, fill and GDS (``make tile-final``, ``make top-final``).
+
+Tile (tile-route-1)
+-------------------
+
+The tile's tree starts at its clock pin in the middle of the south edge. The tree builder found
+1,712 register sinks and 24 clock gates, and built it from large LVT buffers with clock wires
+estimated on M5. Repair after the tree, at both corners::
+
+    [INFO RSZ-0094] Found 195 endpoints with setup violations.
+        final |  ... |    5.012 |  0.0 |  0.0 |   0 | u_ffe/output_sum\[5\].first_rows\[91\]$_DFF_P_/D
+    [INFO RSZ-0046] Found 322 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 661 hold buffers.
+
+Most hold buffers sit in front of the capture registers. ``cmp_therm`` has a minimum input delay
+of 0 against the mean register arrival, so every capture bit needs a small delay, as the
+floorplan chapter expects. Global routing had no overflow (31.8% of M2 to M5 used), and repair
+there added 94 buffers and 33 hold buffers. Detailed routing went from 8,744 violations in the
+first pass to none in the seventh.
+
+Sign-off of the routed tile (run ``signoff-tile-2``, 162b525) passed every check in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, SS, func
+     - +7.0 ps
+   * - hold slack, FF
+     - +9.2 ps
+   * - mean clock arrival from the pin, SS / TT / FF
+     - 205 / 147 / 116 ps
+   * - clock skew
+     - 17.5 ps
+   * - static IR drop
+     - 0.71% (limit 1%)
+   * - power, basic run at TT
+     - 14.0 mW
+   * - cells, utilization
+     - 29,751, 63.6% of the core
+   * - router violations, DRC
+     - 0, 0
+
+Top, stock tree (top-route-1)
+-----------------------------
+
+With the stock tree builder the top's register tree spanned the whole 1 mm row (11 levels,
+528 um of average sink wire), and its latency balancing added 58 delay buffers at the root.
+A probe of the tree after CTS read the registers' arrival between 280 and 810 ps at the slow
+corner, against the tiles' pins at about 414 ps (plus the tile's own 167 ps). Repair after the
+tree then met a second fault::
+
+    Startpoint: scan_en (input port clocked by clk_core)
+    Endpoint: u_ahb_slave.bridge.hold_wdata[12]$_DFFE_PN_ (clocked by hclk)
+          180.7  821.7   input external delay
+                 903.3   max_delay
+                 -67.0   slack (VIOLATED)
+
+``scan_en`` was constrained against ``clk_core`` only, so its paths into the ``hclk``
+registers fell under the crossing bound, which counts its input delay from the mean register
+arrival (641 ps). Global routing had no overflow (10.1% used), but setup repair stayed at
+-164 ps over 501 endpoints and hold repair at -51 ps on the decision bus after more than 1,000
+iterations. The run was stopped in global routing.
+
+Two changes followed. ``scan_en`` now has an input delay against ``hclk`` as well, and its
+``clk_core`` launch into ``hclk`` registers (and the reverse) is a false path, since each
+register sees it against its own clock. And the top's clock is built as the plan describes:
+``flow/rxeq_top/clock_trunk.tcl`` places a root buffer at the pin and a binary trunk along the
+south strip (1, 2, 4, 8 and 16 branch points, a repeater every two tile pitches), each of the
+16 taps drives its tile's clock pin and the top's registers in that tile's column, and the tree
+builder works below the taps only. ``flow/rxeq_top/clock_balance.tcl`` then puts each tile's
+pin straight on its tap, delays the early tiles to the latest one, and delays every other
+branch of a tap until its registers' mean arrival at SS equals the tile's pin arrival plus the
+tile's own insertion from its view (166.9 ps at SS). A probe on the placed database read::
+
+    clock balance: u_tile_0   pin at  327.5 ps, latest  411.8 ps, 5 buffers
+    clock balance 2: clk_balance_1_35961_0   472 registers, mean 575.7 ps, target 578.6 ps
+
+An earlier trial of the top against views written from the placed (not yet clocked) tile gave
+the tiles a clock pin loaded by 1,955 flip-flops. The tree builder then added 1,537 delay
+buffers, so the top waits for the routed tile's views.
