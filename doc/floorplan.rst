@@ -316,7 +316,7 @@ domain by location and connects SI to the QN of the previous flop.
      - 3 um columns, alternately north to south and south to north
    * - top
      - 32 and 33
-     - ``clk_core`` flops of the west and the east half, 1,573 and 1,574
+     - ``clk_core`` flops of the west and the east half, 1,578 and 1,579
      - along the south strip, through the channels and back along the north strip
    * - top
      - 34
@@ -333,9 +333,6 @@ moves it away from the end of the chain.
 
 Clock plan
 ----------
-
-The flow stops at placement for now, so the clock plan below is a set of targets for the tree
-that comes next.
 
 ``clk_core`` enters on the south edge in the channel between tiles 7 and 8 and feeds a balanced
 binary tree (1, 2, 4, 8, 16) along the south strip to the ``clk_core`` pin of each tile, at the
@@ -373,6 +370,18 @@ front of S0, which the tile's hold repair after the tree will put there.
 ``hclk`` feeds only the AHB slave and the ``hclk`` side of the bridge, near the centre of the
 north edge.
 
+The tile's tree is the tree builder's, from the south-edge pin, with large LVT buffers and the
+clock wires estimated on M5. At the top the stock tree builder spread the top's registers over
+500 ps, so the trunk is built by script (``flow/rxeq_top/clock_trunk.tcl``). A root buffer sits
+at the pin, and the trunk runs along the second row of the south strip with a repeater every
+two tile pitches (127 um), branching at the middle of each half, quarter and eighth of the row,
+down to one tap below each tile's clock pin. Each tap drives its tile's pin and the top's
+registers in that tile's column, including the DAC group below it, and the tree builder works
+below the taps only. After the tree, ``flow/rxeq_top/clock_balance.tcl`` puts each tile's pin
+straight on its tap, delays the tiles that the trunk reaches early to the latest one, and then
+delays every other branch of a tap until its registers' mean arrival at SS equals the tile pin's
+arrival plus the tile's own insertion, read from the tile's slow view (``max_clock_tree_path``).
+
 Constraints
 -----------
 
@@ -392,8 +401,8 @@ from ``SIGNOFF_MODE`` and is ``func`` when that is unset, as in the flow.
      - both 10 ns
      - 20% of the period at the top, 55% in and 65% out at the tile
 
-``scan_en`` is never held by case analysis. It is timed as an input in both modes, so the
-flow repairs hold on the shift paths as well. Both levels use 27 ps of setup and 8 ps of hold
+In the flow ``scan_en`` is timed as an input, so the flow repairs hold on the shift paths as
+well. Sign-off's ``func`` mode holds it at 0 by case analysis, and its ``shift`` mode times it. Both levels use 27 ps of setup and 8 ps of hold
 uncertainty and a 5% derate, early and late, on cells and nets.
 
 The top's exceptions each carry their reason in the SDC:
@@ -405,7 +414,9 @@ The top's exceptions each carry their reason in the SDC:
 - In ``func`` mode, ``scan_en`` has a multicycle path of 11 core cycles for setup, with hold
   left at the launching edge. It only changes under the 10 ns shift clock, and timed in one
   core cycle it would need a 1 mm tree that the function never uses. Its paths into ``hclk``
-  registers fall under the crossing bound.
+  registers get the same 11 cycles as a ``set_max_delay``, since the crossing bound would count
+  its input delay from the mean core arrival. Sign-off reads neither: it holds ``scan_en`` at 0
+  in ``func``, and in ``shift`` its paths into ``hclk`` registers fall under the crossing bound.
 
 The tile needs no exception. Its ``scan_en`` meets the 55% budget in one core cycle.
 
@@ -414,7 +425,9 @@ Flow
 
 ``make`` at the repository root runs OpenROAD-flow-scripts for each level, with every result
 under ``build/flow/LEVEL/``. Each stage keeps its database there, so a run starts again from
-the first stage whose inputs changed. A changed hook script does not count as a changed input,
+the first stage whose inputs changed. Before each run ``flow/scripts/restore_dates.sh`` gives
+every committed input the date of its last commit, so a fresh checkout over an old build folder
+reruns only what changed in content. A changed hook script does not count as a changed input,
 so after editing one, remove the results of its stage and those after it.
 
 .. list-table::
@@ -429,8 +442,17 @@ so after editing one, remove the results of its stage and those after it.
    * - ``tile-place``, ``top-place``
      - scan stitching, global placement, setup repair, detailed placement, and the placed
        timing at the slow corner
+   * - ``tile-cts``, ``tile-route``, ``tile-final``, and the same for the top
+     - clock tree and repair at both corners, global and detailed routing, fill and GDS
    * - ``tile-abstract``
-     - the tile's LEF and its slow, fast and typical timing views, one corner a session
+     - the routed tile's LEF and its slow, fast and typical timing views, one corner a session
+   * - ``tile-abstract-placed``
+     - the same views of the placed tile, which let the top's synthesis start early (CI)
+   * - ``handoff``
+     - GDS, LEF, Liberty by corner, netlist, SPEF, SDC and pin order of both levels, and the
+       register-file timing report, in ``build/handoff/``
+   * - ``signoff``
+     - both levels to GDS, ``signoff run`` on each, then the project's own checks
    * - ``flow-check``
      - ``tests/flow_check/check_flow.py`` on both placed databases
    * - ``ci-flow``
