@@ -44,8 +44,9 @@ Bench runs are those listed under *Runs* in :doc:`verification`.
      - high
      - Every ``clk_core`` register is balanced to one arrival, with port registers near the
        mean and a small hold delay on ``cmp_therm`` (clock plan in :doc:`floorplan`).
-     - flat insertion and skew script (not built yet), sign-off hold at the fast corner on
-       ``cmp_therm`` and the sign-off port skew check (not run yet)
+     - ``make flat-clocks`` (the top with its 16 tiles as netlists), sign-off hold at the fast
+       corner on ``cmp_therm`` (tile: +9.2 ps, run signoff-tile-2) and the sign-off port skew
+       check (tile: 9.4 ps); the top's figures are in the run table
    * - R4
      - All counters were cleared together and then read in tile order, so the first window of
        tile *t* was about 24\ *t* cycles instead of about 384. Tiles 0 to 13 took the wrong first
@@ -83,8 +84,8 @@ Bench runs are those listed under *Runs* in :doc:`verification`.
      - medium
      - S7 compresses to two operands, S8 adds and rounds, and S9 saturates and slices
        (*Data path*).
-     - placed timing of the tile (run tile-place-1 in the run record of the first placement): the worst
-       paths are the S6 multiplies at -11.1 ps; S7 and S8 are not among them
+     - sign-off of the routed tile (run signoff-tile-2): setup +7.0 ps at SS; at placement
+       (tile-place-1) the worst paths were the S6 multiplies, and S7 and S8 were not among them
    * - C1
      - The clear pass at a loop start had short visits that only cleared. The first window of
        every tile after it was shorter than a full pass, so its counts fell below their targets

@@ -1,11 +1,12 @@
 Runs
 ====
 
-Every flow run that decided something, newest last. Timing is at the slow corner (SS, 0.63 V,
-100 C) with 5% OCV and 27 ps of setup uncertainty, ideal clocks and estimated wires, as the
-flow's placed-timing script reports it. Hold, overflow and DRC are not measured before the
-clock tree and routing, so they are blank. Area is the standard-cell area, tiles excluded at
-the top.
+Every flow run that decided something, newest last. Setup is at the slow corner (SS, 0.63 V,
+100 C) and hold at the fast corner (FF), with 5% OCV and 27 ps of setup and 8 ps of hold
+uncertainty. Placement runs show the flow's placed-timing script (ideal clocks, estimated
+wires), routing runs the last repair of the flow and, where the run reached GDS, sign-off's
+own figures on extracted parasitics. A blank is a figure the run did not reach. Area is the
+standard-cell area, tiles excluded at the top.
 
 .. list-table::
    :header-rows: 1
@@ -80,6 +81,46 @@ the top.
      -
      -
      - 2,670.9
+   * - tile-route-1
+     - tile
+     - 67862a6, flow of 3ef6558
+     - GDS, sign-off PASS (162b525)
+     - +7.0
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 3,711.3
+   * - top-route-1
+     - top
+     - 67862a6, flow of 9133672 (stock tree)
+     - global route, stopped in repair
+     - -164.1
+     - -24,419
+     - -51.3
+     - 0
+     -
+     -
+   * - top-route-2
+     - top
+     - 67862a6, flow of 3d52fc9 (trunk)
+     - global route, stopped on congestion after repair
+     - -17.7
+     - -27.5
+     - +12.1
+     - 1 gcell
+     -
+     -
+   * - top-route-3
+     - top
+     - 67862a6, flow of 250a731 (full reroute after repair)
+     - detailed route, stopped at its start
+     - -428.5
+     -
+     - -19.6
+     - 0
+     -
+     -
 
 The records: :doc:`placement` (the placement runs of both levels), :doc:`sizing` (the choice
 of ``NUM_TAPS``) and :doc:`checks` (the project's own checks, each seen to fail once). The placed layouts are ``rxeq_tile_placed.png`` and ``rxeq_top_placed.png``,

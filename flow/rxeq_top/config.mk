@@ -13,7 +13,9 @@ export VERILOG_FILES = $(sort $(wildcard $(PROJECT)/rtl/common/*.sv)) \
 export SDC_FILE = $(PROJECT)/constraints/rxeq_top.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 903.3
 
-# tile abstract
+# tile abstract, and the routed tile's layout for the GDS merge
+TILE_GDS ?= $(PROJECT)/build/flow/rxeq_tile/results/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
 export ADDITIONAL_LEFS = $(TILE_ABSTRACT)/rxeq_tile.lef
 export ADDITIONAL_LIBS = $(TILE_ABSTRACT)/rxeq_tile_slow.lib
 
