@@ -88,6 +88,14 @@ top-route: top-cts
 top-final: top-route
 	$(call orfs,rxeq_top) finish TILE_ABSTRACT=$(TILE_ABSTRACT)
 
+# ECO on the routed top: repair of what the routed database still misses,
+# then the final report, netlist, SPEF and GDS again
+.PHONY: top-eco
+top-eco: top-final
+	$(call orfs,rxeq_top) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		TILE_ABSTRACT=$(TILE_ABSTRACT)
+	$(call orfs,rxeq_top) do-6_final.sdc do-6_report do-gds TILE_ABSTRACT=$(TILE_ABSTRACT)
+
 $(BUILD)/rxeq_tile/views/rxeq_tile.lef:
 	$(MAKE) tile-abstract
 

@@ -85,3 +85,39 @@ tile's own insertion from its view (166.9 ps at SS). A probe on the placed datab
 An earlier trial of the top against views written from the placed (not yet clocked) tile gave
 the tiles a clock pin loaded by 1,955 flip-flops. The tree builder then added 1,537 delay
 buffers, so the top waits for the routed tile's views.
+
+Top, own trunk (top-route-2 to top-route-4)
+-------------------------------------------
+
+With the trunk and the balance, repair after the tree found 63 setup endpoints (worst
+-21.7 ps, on the wrap link into tile 0) and 1,893 hold endpoints, and inserted 3,246 hold
+buffers, most of them in front of the tiles' ``cmp_therm`` pins. Global routing then had no
+overflow, but the flow's incremental reroute after repair left one gcell in the south strip
+one track over (top-route-2)::
+
+    violation type: Horizontal congestion
+        comment: capacity:22 usage:23 overflow:1
+        bbox = (859.5600, 3.4200) - (860.1300, 3.9900)
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+A full reroute after repair cleared that gcell but gave long nets thin layers: the decision
+bus net into ``dec_sym[25]`` read 113.5 fF with a 2,084 ps slew and the worst setup fell to
+-428.5 ps, so that run was stopped before detailed routing (top-route-3). In top-route-4,
+``flow/rxeq_top/post_grt.tcl`` repairs as the stock flow does and lets the last incremental
+reroute end with a few overflowing gcells for the detailed router. It ended with none, at
+-17.7 ps of setup and +12.1 ps of hold. Detailed routing took 55 minutes on 8 threads, from
+10,183 violations in the first pass to none.
+
+The stage chain of ``make top-final`` runs ORFS once a stage. A constraint file committed
+during detailed routing was newer than the synthesis results, so the finish stage started the
+top again from synthesis. It was stopped in global placement, and the finish and GDS steps were
+run alone on the routed database. The synthesis netlist of the sign-off run is the one that
+rerun wrote, from the same RTL and script. The first GDS merge also left ``rxeq_tile`` empty,
+since the top's configuration did not name the tile's GDS (now ``ADDITIONAL_GDS``).
+
+An ECO stage (``flow/scripts/eco.tcl``, ``make top-eco``) was tried on the routed top for the
+slew and hold misses below. Reading the level's SDC over the written one crashed OpenSTA in
+``enqueueRefPinInputDelays``. With the SDC read alone, the session's extracted slack read
++165 ps of setup and -114 ps of hold over 544 endpoints, far from sign-off's figures, which is
+not yet understood, and its incremental reroute after 37 hold buffers stopped on congestion
+(GRT-0116). The ECO stage does not work yet and is not part of ``make signoff``.

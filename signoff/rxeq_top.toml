@@ -28,8 +28,42 @@ report = "build/signoff/rxeq_tile/report.json"
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
+modes = ["shift"]
+reason = "in shift too, the core reset pin reaches only its two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
 modes = ["func"]
 reason = "the core reset pin is asynchronous and goes through one two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.bridge.core_flag_to_host.q", "u_ahb_slave.bridge.core_reset_flag", "u_ahb_slave.bridge.host_flag_to_core.q", "u_ahb_slave.bridge.host_reset_flag", "u_ahb_slave.bridge.request_toggle", "u_ahb_slave.bridge.response_toggle"]
+reason = "the bridge's request and response toggles and the in-reset flags of each side, each through a two-flop rxeq_sync (specification, AHB slave and bridge)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.bridge.hold_write", "u_ahb_slave.bridge.hold_wdata", "u_ahb_slave.bridge.hold_addr"]
+to = ["u_ahb_slave.bridge.core_req_write", "u_ahb_slave.bridge.core_req_wdata", "u_ahb_slave.bridge.core_req_addr"]
+reason = "the request is held in hclk registers until acknowledged, and the core samples it only on a change of the synchronised request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.bridge.response_error", "u_ahb_slave.bridge.response_rdata"]
+to = ["u_ahb_slave.state", "u_ahb_slave.ahb_hrdata"]
+reason = "the response is held in clk_core registers, and the slave takes it only on a change of the synchronised response toggle"
+
+# AHB-Lite inputs that the register slave does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every transfer is a single word, so burst type, protection and the SEQ/NONSEQ difference carry nothing for this slave, and no writable register is wider than 20 bits (interface, register map)"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[24]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "these read-data bits are 0 in the ID value and in every register that a read can return"
 
 [[inserted]]
 hold = { scan_en = 0 }
