@@ -121,8 +121,23 @@ standard-cell area, tiles excluded at the top.
      - 0
      -
      -
+   * - top-route-4
+     - top
+     - 67862a6, flow of 70caec1 (trunk, stock repair at global route)
+     - GDS, sign-off FAIL (signoff-top-1, 74e648d)
+     - -3.5 (func); -2,080 (shift)
+     - -3.5 (func)
+     - -10.6
+     - 0
+     - 0 router, 1,001 deck (M6.W.2)
+     - 3,099.8
 
 The records: :doc:`placement` (the placement runs of both levels), :doc:`sizing` (the choice
-of ``NUM_TAPS``) and :doc:`checks` (the project's own checks, each seen to fail once). The placed layouts are ``rxeq_tile_placed.png`` and ``rxeq_top_placed.png``,
-drawn by ``flow/scripts/layout_picture.py`` from the placed databases: each cell in the colour
-of its unit, the tiles as grey boxes at the top.
+of ``NUM_TAPS``), :doc:`checks` (the project's own checks, each seen to fail once) and
+:doc:`routing` (clock trees, routing and the first sign-off of both levels). Sign-off's own
+figures of each recorded run are in ``signoff.csv`` (written by ``signoff run --record``).
+Report excerpts: ``register_file_timing.txt`` (the hand-off report of the register file),
+``scan_shift.txt``, ``targets.txt`` and ``flat_timing.txt``. The layouts are drawn by
+``flow/scripts/layout_picture.py`` (each cell in the colour of its unit, the tiles as grey
+boxes at the top): ``rxeq_tile_placed.png``, ``rxeq_top_placed.png``, ``rxeq_tile_routed.png``
+and ``rxeq_top_routed.png``.

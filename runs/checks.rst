@@ -27,5 +27,23 @@ Each check that the project writes was run on the design and once on a bad input
      - passes on the tile at global placement
      - a copy of the tile SDC with a misspelt port (``cnt_enabel``)
      - fails on a constraint that matches nothing and a missing input delay
+   * - ``make scan-shift`` (``tests/scan_shift``)
+     - every chain of the final netlists shifts through: the tile's 2, the top's 35 with the
+       tiles' 32 through the 16 tiles (``scan shift: 4 passed, 0 failed``)
+     - the tile netlist with one flop's SI tied low, and with one clock gate's SE tied low (both
+       kept as runs of the target); by hand, SI swapped between two chains
+     - each fails: no match and the SI driver named; X at ``scan_out`` after the flush;
+       the chain start reported
+   * - ``make targets`` (``tests/targets``)
+     - channels, SLVT share and register-file slack pass; tile utilization fails (63.0%)
+     - ten runs kept in the target: limits past the measured figure, 17 tiles expected, the tile
+       database given as the top, a missing SPEF, a SPEF cut short, counter flops renamed
+     - each is refused with its reason (``targets: 13 passed, 1 failed`` on the design)
+   * - ``make flat-timing``, ``make flat-clocks`` (``tests/flat_timing``)
+     - see ``flat_timing.txt``
+     - missing netlist or SPEF, a sign-off report without slack, 15 tiles expected, a SPEF of
+       the placed tile with the routed netlist, limits set past the figures
+     - each exits 1 with its reason
 
-The bad inputs were scratch copies of the files named, not kept in the repository.
+The bad inputs of the first four were scratch copies of the files named, not kept in the
+repository. Those of the last three are arguments or runs of their targets.

@@ -121,3 +121,44 @@ slew and hold misses below. Reading the level's SDC over the written one crashed
 +165 ps of setup and -114 ps of hold over 544 endpoints, far from sign-off's figures, which is
 not yet understood, and its incremental reroute after 37 hold buffers stopped on congestion
 (GRT-0116). The ECO stage does not work yet and is not part of ``make signoff``.
+
+Sign-off of the top (signoff-top-1)
+-----------------------------------
+
+The first whole run on the routed top (74e648d's layout, both modes) ended in SIGNOFF FAIL.
+Bench, coverage, mutants, equivalence, gate-level runs, LVS (traced, ASAP7 has no deck),
+routing, antennas, placement, grid, macros, levels and goals passed. What failed is listed in
+``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - slack, func
+     - setup -3.5 ps at SS (1 endpoint), hold -10.6 ps at FF (14 endpoints)
+     - a DAC bank read path and scan SI paths in the DAC bank and access net, left by repair
+   * - slack, shift
+     - setup -2.08 ns on ``scan_en`` into the 86 ``hclk`` registers
+     - a 2 ns shift input budget under the 903.3 ps crossing bound
+   * - electrical
+     - slew 484 ps against 320 ps on 41 pins at SS
+     - long unbuffered wires into the decision output stage and the access net
+   * - clocks
+     - port skew 47.2 ps against 45.2 ps; clock slew 284 ps against 60 ps at TT on 195 pins
+     - DAC bank port registers around the mean; subtrees run across the tiles to the north
+       strip
+   * - ir
+     - 2.65% on VDD against 2%
+     - the tiles' 224 mW reach M8 only through the macro grid's via stacks
+   * - drc
+     - 1,001 markers of M6.W.2 in 271 sampled windows
+     - M6 pads of the M5 to M8 via stacks under 0.8 um M8 straps
+   * - structure, crossings
+     - 5 constant outputs, 20 unread inputs, 65 crossings without an entry
+     - entries added with reasons; both checks pass in the partial run signoff-top-structure
+
+Other figures: mean ``clk_core`` arrival at the top's registers 565 ps (SS), 444 ps (TT) and
+375 ps (FF); power 236.8 mW with the workload's activity, of which the tiles 224.1 mW; 24,521
+cells placed at the top and 500,537 in all (16 tiles of 29,751).
