@@ -177,4 +177,8 @@ Hand-off views
    * - register-file timing
      - worst slack of the counter increment and level read paths at each corner
 
-These views are produced by the Makefile's hand-off targets, which are not built yet.
+``make handoff`` writes these views to ``build/handoff/``. For the tile it writes all of them
+(GDS, LEF, Liberty at slow, fast and typical, each from a session with one corner, netlist,
+SPEF, SDC, pin order and the register-file report), and this has been run on tile-route-1.
+For the top it copies the GDS, netlist, SPEF, SDC and pin order. The top's own LEF abstract and
+Liberty are not written yet, and the top's hand-off has not been run.
