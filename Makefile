@@ -54,14 +54,14 @@ tile-final: tile-route
 
 # Timing views (slow, fast, typical) are written one corner a session. With both corners loaded the
 # fast view takes the slow clock-to-output and hides hold at the top.
+# tile views into folder $(1), log names from $(2), stage settings in $(3)
+tile_views = mkdir -p $(1) && for corner in slow fast typical; do \
+		$(call orfs,rxeq_tile) run RUN_SCRIPT=$(PROJECT)/flow/scripts/write_abstract.tcl \
+			RUN_LOG_NAME_STEM=$(2)_$$corner ABSTRACT_DIR=$(1) ABSTRACT_CORNER=$$corner $(3) || exit 1; \
+	done
+
 tile-abstract: tile-final
-	mkdir -p $(TILE_ABSTRACT)
-	$(call orfs,rxeq_tile) run RUN_SCRIPT=$(PROJECT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
-		ABSTRACT_DIR=$(TILE_ABSTRACT) ABSTRACT_CORNER=slow
-	$(call orfs,rxeq_tile) run RUN_SCRIPT=$(PROJECT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
-		ABSTRACT_DIR=$(TILE_ABSTRACT) ABSTRACT_CORNER=fast
-	$(call orfs,rxeq_tile) run RUN_SCRIPT=$(PROJECT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_typical \
-		ABSTRACT_DIR=$(TILE_ABSTRACT) ABSTRACT_CORNER=typical
+	$(call tile_views,$(TILE_ABSTRACT),abstract)
 
 # top, with 16 tile abstracts
 top-synth: flow-dates $(TILE_ABSTRACT)/rxeq_tile.lef
@@ -104,12 +104,7 @@ $(BUILD)/rxeq_tile/views/rxeq_tile.lef:
 TILE_PLACED_VIEWS := $(BUILD)/rxeq_tile/views_placed
 .PHONY: tile-abstract-placed
 tile-abstract-placed: tile-place
-	mkdir -p $(TILE_PLACED_VIEWS)
-	for corner in slow fast typical; do \
-		$(call orfs,rxeq_tile) run RUN_SCRIPT=$(PROJECT)/flow/scripts/write_abstract.tcl \
-			RUN_LOG_NAME_STEM=abstract_placed_$$corner ABSTRACT_DIR=$(TILE_PLACED_VIEWS) \
-			ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=3_place || exit 1; \
-	done
+	$(call tile_views,$(TILE_PLACED_VIEWS),abstract_placed,ABSTRACT_STAGE=3_place)
 
 $(TILE_PLACED_VIEWS)/rxeq_tile.lef:
 	$(MAKE) tile-abstract-placed
