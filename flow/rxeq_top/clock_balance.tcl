@@ -4,9 +4,10 @@
 # top's registers their own branches, but it leaves them unbalanced: the
 # tile's registers see the tap plus the tile's own insertion (its view's
 # clock tree path), while the top's registers see the tap plus a short
-# subtree. Every branch of a tap other than the tile's gets a chain of delay
-# buffers that brings its registers' mean arrival at the slow corner to the
-# tile's.
+# subtree. So each tile's pin goes straight on its tap, the tiles that the
+# trunk reaches early are delayed to the latest, and every other branch of a
+# tap gets a chain of delay buffers that brings its registers' mean arrival
+# at the slow corner to its tile's.
 # ORFS sources a hook inside a procedure, so what the procedures below share
 # is global.
 global block delay_master tile_nets
