@@ -9,10 +9,18 @@
 # are counted here and left to the detailed router. More than a handful
 # stops the run.
 source $::env(FLOW_SCRIPTS)/delay_cells.tcl
+
+# global_route sets resistance awareness anew at every call, so each
+# incremental route passes it again (route.mk).
+set res_aware {}
+if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE)} {
+    set res_aware -resistance_aware
+}
+
 repair_design_helper
-global_route -start_incremental
+global_route -start_incremental {*}$res_aware
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental {*}$res_aware
 estimate_parasitics -global_routing
 repair_timing_helper
 
@@ -23,9 +31,9 @@ repair_design_helper
 
 set report $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 file delete -force $report
-global_route -start_incremental
+global_route -start_incremental {*}$res_aware
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $report
+global_route -end_incremental {*}$res_aware -allow_congestion -congestion_report_file $report
 
 set overflows 0
 if {[file exists $report]} {

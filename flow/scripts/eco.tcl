@@ -156,7 +156,16 @@ foreach net [$block getNets] {
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_SCRIPTS)/delay_cells.tcl
 remove_fillers
-global_route -start_incremental
+# The level's global route may be resistance-aware (ENABLE_RESISTANCE_AWARE),
+# and global_route sets that anew at every call.
+set res_aware {}
+if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE)} {
+    set res_aware -resistance_aware
+    if {[regexp -- {-critical_nets_percentage\s+(\S+)} $::env(GLOBAL_ROUTE_ARGS) -> percent]} {
+        grt::set_critical_nets_percentage $percent
+    }
+}
+global_route -start_incremental {*}$res_aware
 
 # New and resized nets are estimated from placement, and every other net
 # keeps its extracted parasitics.
@@ -249,7 +258,7 @@ if {![dict size $touched]} {
 # router, and more than that stops the round.
 set report $::env(REPORTS_DIR)/congestion_eco.rpt
 file delete -force $report
-global_route -end_incremental -allow_congestion -congestion_report_file $report
+global_route -end_incremental {*}$res_aware -allow_congestion -congestion_report_file $report
 set overflows 0
 if {[file exists $report]} {
     set file [open $report]
