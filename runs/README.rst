@@ -241,6 +241,16 @@ standard-cell area, tiles excluded at the top.
      - 0
      -
      -
+   * - top-resaware
+     - top
+     - 67862a6, flow of b6c4280 (resistance-aware global route), from top-pinbuf's tree
+     - global route
+     - +12.5 (global route, after repair and reroute)
+     -
+     - +20.1
+     - 0
+     -
+     -
 
 The records: :doc:`placement` (the placement runs of both levels), :doc:`sizing` (the choice
 of ``NUM_TAPS``), :doc:`checks` (the project's own checks, each seen to fail once) and

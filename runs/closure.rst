@@ -518,3 +518,48 @@ thin layers or detours through the strips rather than M6 over the tiles::
      1    1.2   15.5   90.8 1265.9 v wrap_pin_buffer_33/Y (BUFx4f_ASAP7_75t_L)
 
 The layers that the global router gives these nets are the next thing to read.
+
+Resistance-aware global routing (top-resaware)
+----------------------------------------------
+
+Read from the guides of that full reroute (``write_guides``, lengths of the guide boxes by layer),
+the two slow stretches of the path above ran on the thin layers, although the tiles leave M6 and
+M7 free over the row: ``net18474`` (``wire18478`` to ``wire18477``) had 73 um of M2 and 58 um of
+M3, ``net18473`` 67 um of M2 and 71 um of M3, and nothing on M6 or M7. M2 has 46 ohm/um in the
+platform's wire table, M6 12. FastRoute assigns layers bottom-up; its resistance-aware mode
+(``-resistance_aware`` with ``-critical_nets_percentage``) biases the most critical nets onto the
+low-resistance layers.
+
+The same database routed again in full with ``-resistance_aware -critical_nets_percentage 10``
+put both nets on M6 and M7 (71 um of M6 and 18 of M7; 66 and 32) and read -21.0 ps at worst, on
+``u_wrap_link.post_to_west[11]`` into tile 0, whose chain still holds two nets on M2 to M4
+(``net13645``, ``net18480``); the path from tile 15 into the same wrap register reads +1.0 ps.
+Against the -118.3 ps of the plain reroute, that is the whole loss on the wrap link.
+
+The flow (b6c4280) now gives the top's global route these settings (``route.mk``) and passes the
+flag again to each incremental route of ``post_grt.tcl`` and of the ECO stage, since
+``global_route`` sets it anew at every call. Its global-route stage on top-pinbuf's tree (same
+placement and tree as the flow's, byte for byte at the tree; 4 threads, 1,185 s), in the
+separate build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - top-pinbuf
+     - top-resaware
+   * - buffers inserted by the slew repair
+     - 157 in 147 nets
+     - 90 in 105 nets
+   * - hold buffers
+     - 16
+     - 33
+   * - gcells over capacity after repair
+     - 0
+     - 0
+   * - worst setup after the last reroute
+     - -98.6 ps
+     - +12.5 ps
+   * - worst hold after the last reroute
+     - +20.1 ps
+     - +20.1 ps
