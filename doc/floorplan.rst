@@ -318,6 +318,14 @@ Power grid and layers
 The top routes signals on M2 to M7 and crosses the tiles on M6 and M7. M8 and M9 carry supply
 only, and the supply pins are the M9 straps.
 
+Layers are assigned by the global router, which fills the lowest free layer first: the wrap
+link then ran along the north strip on M2 and M3 (46 and 36 ohm/um in the platform's wire table,
+against 12 on M6) and lost about 100 ps. The top's global route is therefore resistance-aware
+for the most critical tenth of the nets (``ENABLE_RESISTANCE_AWARE`` and
+``-critical_nets_percentage 10`` in ``route.mk``), and every incremental route after a repair,
+in ``post_grt.tcl`` and in the ECO stage, asks for it again. Those nets then take M6 and M7
+over the tiles (run top-resaware in the run records).
+
 .. list-table::
    :header-rows: 1
 

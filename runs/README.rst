@@ -164,7 +164,8 @@ standard-cell area, tiles excluded at the top.
    * - tile-route-3
      - tile
      - 67862a6, flow of 01e3354 (rebuilt from an empty build folder, ECO stage)
-     - GDS, ECO stage changed nothing, SIGNOFF PASS (signoff-tile-5, 01e3354)
+     - GDS, ECO stage changed nothing, SIGNOFF PASS (signoff-tile-5, 01e3354; again signoff-tile-6
+       at b6c4280, whose ECO stage read the same slack and changed nothing)
      - +7.5
      - 0
      - +4.5
@@ -241,6 +242,16 @@ standard-cell area, tiles excluded at the top.
      - 0
      -
      -
+   * - top-route-8
+     - top
+     - 67862a6, flow of b6c4280 (pin buffers, resistance-aware global route)
+     - detailed route, 52 violations after its seventh pass (running when recorded)
+     - +12.5 (global route, after repair)
+     -
+     - +20.1
+     - 0
+     - 52 router (pass 7)
+     - 2,729.3 (placed)
    * - top-resaware
      - top
      - 67862a6, flow of b6c4280 (resistance-aware global route), from top-pinbuf's tree

@@ -563,3 +563,46 @@ separate build folder:
    * - worst hold after the last reroute
      - +20.1 ps
      - +20.1 ps
+
+Top (top-route-8)
+-----------------
+
+The flow of b6c4280 (pin buffers on the wrap link, resistance-aware global routing) from the
+floorplan, in the project's build folder at 8 threads. Placement and the clock tree came out
+byte for byte as top-pinbuf's (the same ``4_cts.odb``), so its global-route stage repeated
+top-resaware's figures exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+   * - placement
+     - worst setup +10.4 ps at SS with ideal clocks, no endpoint failing; 20,664 cells
+       (14,200 logic, 3,243 flip-flops), 2,729.3 um2, 3 SLVT cells
+   * - clock tree
+     - repair: 191 setup endpoints, all but one within the 5 ps margin after (the last, on
+       ``u_tile_7/lms_enable``, at +2.8 ps), 3,343 hold buffers
+   * - global route
+     - slew repair 90 buffers in 105 nets; 33 hold buffers; no gcell over capacity; worst
+       setup +12.5 ps and hold +20.1 ps after the last reroute
+   * - detailed route
+     - 12,170 violations after the first pass (57 minutes), 2,774 after the second (71), 234
+       after the fourth, 52 after the seventh (15); from the fifth pass on all but one or a few
+       are "Rect Only" on M4 and M5
+
+The router's first two passes took over two hours, against 109 minutes for the whole of
+top-route-5's detailed routing, and from the fifth pass its markers are almost all "Rect Only"
+on M4 and M5, the kind that took 47 of top-route-5's 53 passes. (The run goes on; this record is of
+its state when this pass was written.) The trunk's rule is 0.072 um wide on
+M4 and M5, a width that the layers' width table (0.024, 0.12, 0.216 um and up) does not hold,
+and the router tapers it to the pins, which leaves shapes that are not rectangles.
+
+A trial on the same tree, in a session of its own: with the trunk's rule at the default width
+on M4 and M5 (spacing still doubled) and 0.096 um on M6 and M7, a fresh resistance-aware global
+route put the clock nets on the same layers as before (6,582 um of guides on M6 against 6,516,
+1,079 um on M5 against 1,173) and read a worst setup of +1.4 ps against -50.2 ps before any
+repair. The trunk rides on M6 and uses M4 and M5 only down to its pins, so the narrow rule there
+costs little. Its detailed route was not run, and its clock arrivals at the tile pins were not
+read (the session's report crashed on the tile pins); the flow keeps the wide rule until a
+detailed route shows the change.

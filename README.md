@@ -10,21 +10,22 @@ the clock-domain bridge, the engine, the DAC code bank and the decision bus.
 
 ![Routed top level: 16 tiles in a row on the south edge, the DAC bank along the south strip, the control logic in the north strip](runs/rxeq_top_routed.png)
 
-**Status: not signed off.** Both levels were rebuilt from an empty build folder in this pass.
-The tile passes (SIGNOFF PASS, run signoff-tile-5 on tile-route-3,
-figures equal to tile-route-2's). The top's last whole sign-off is still signoff-top-2 on
-top-route-5, which missed setup by 37.8 ps on four access-net return paths from tile 0, hold by
-9.1 ps on one scan path, slew by 10.7 ps on one pin and clock slew (83 ps against 60) on 25
-register clock pins. Since then the access net's quarter registers and the decision bus's S10
-registers are fixed where their stages need them, the middle channel has a clock tap of its own
-and long clock leaves are split or moved (estimated clock-pin slew at TT now at most 20.9 ps),
-and an ECO stage between routing and sign-off repairs what is left once its session reads
-sign-off's own slack. No top of this flow has finished detailed routing yet. On its global
-routes the wrap link into the end tiles is the last miss: with a buffer fixed beside each wrap
-pin, the timing repair closes every path (+5.6 ps), and the incremental reroute after the last
-repair leaves -98.6 ps (run top-pinbuf in `runs/closure.rst`).
-Over both levels the clock met its targets on top-route-5 (insertion 538.7 ps, skew 75.3 ps at
-SS). Every miss stands in `signoff/pending` with its figure and cause.
+**Status: not signed off.** The tile passes (SIGNOFF PASS, run signoff-tile-6 on tile-route-3
+at flow b6c4280; figures equal to signoff-tile-5's). The top's last whole sign-off is still
+signoff-top-2 on top-route-5, which missed setup by 37.8 ps on four access-net return paths
+from tile 0, hold by 9.1 ps on one scan path, slew by 10.7 ps on one pin and clock slew (83 ps
+against 60) on 25 register clock pins. Since then the access net's quarter registers and the
+decision bus's S10 registers are fixed where their stages need them, the middle channel has a
+clock tap of its own and long clock leaves are split or moved (estimated clock-pin slew at TT
+now at most 20.9 ps), a buffer is fixed beside each wrap pin of the end tiles, the global
+router assigns layers by resistance for the most critical nets, and an ECO stage between
+routing and sign-off repairs what is left once its session reads sign-off's own slack. With
+these, the top's global-route stage ends at +12.5 ps setup and +20.1 ps hold with no gcell
+over capacity (top-route-8; the wrap link had read -98.6 ps in top-pinbuf, see
+`runs/closure.rst`). No top of this flow has finished detailed routing yet: top-route-8's
+router spends its later passes on "Rect Only" markers where the clock trunk's wide rule meets
+M4 and M5. Over both levels the clock met its targets on top-route-5 (insertion 538.7 ps, skew
+75.3 ps at SS). Every miss stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze:** the RTL is frozen at commit 67862a6, the last change under `rtl/` (declared with
 the first whole sign-off run, and coverage has been in CI since). From there on an RTL change
