@@ -199,7 +199,7 @@ rxeq_top.cts.inputs = $(rxeq_top.read) flow/rxeq_top/cts.mk constraints/rxeq_top
 	flow/rxeq_top/trunk_plan.py flow/rxeq_top/post_cts.tcl flow/rxeq_top/clock_balance.tcl flow/scripts/post_cts.tcl \
 	flow/scripts/delay_cells.tcl
 rxeq_top.grt.inputs = $(rxeq_top.read) flow/rxeq_top/route.mk flow/rxeq_top/post_grt.tcl flow/scripts/delay_cells.tcl
-rxeq_top.route.inputs = $(rxeq_top.read) flow/rxeq_top/route.mk
+rxeq_top.route.inputs = $(rxeq_top.read) flow/rxeq_top/route.mk flow/rxeq_top/trunk_rule.tcl
 rxeq_top.finish.inputs = $(rxeq_top.read) flow/rxeq_top/route.mk $(TILE_GDS) flow/scripts/strip_kit_cells.py
 rxeq_top.eco.inputs = $(rxeq_top.read) flow/rxeq_top/route.mk constraints/rxeq_top.sdc signoff/rxeq_top.toml \
 	flow/scripts/eco.tcl flow/scripts/delay_cells.tcl flow/scripts/signoff_slack.py $(TILE_GDS)

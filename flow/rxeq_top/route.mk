@@ -15,5 +15,8 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_grt.tcl
 # Timing repair on the global routes keeps the buffers that placement put on
 # long wires.
 export SKIP_BUFFER_REMOVAL = 1
+# The clock trunk's rule at the default width on M4 and M5 for the
+# detailed router (trunk_rule.tcl)
+export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/trunk_rule.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/setRC.tcl
 export SKIP_REPORT_METRICS = 1
