@@ -245,12 +245,22 @@ standard-cell area, tiles excluded at the top.
    * - top-route-8
      - top
      - 67862a6, flow of b6c4280 (pin buffers, resistance-aware global route)
-     - detailed route, 52 violations after its seventh pass (running when recorded)
+     - detailed route, stopped in its tenth pass (49 Rect Only markers of the trunk's rule)
      - +12.5 (global route, after repair)
      -
      - +20.1
      - 0
-     - 52 router (pass 7)
+     - 49 router (pass 9)
+     - 2,729.3 (placed)
+   * - top-route-8b
+     - top
+     - 67862a6, flow of d4f35df (trunk rule at the default width on M4 and M5 for the router)
+     - detailed route from top-route-8's global routes (running when recorded)
+     - +12.5 (global route, after repair)
+     -
+     - +20.1
+     - 0
+     -
      - 2,729.3 (placed)
    * - top-resaware
      - top

@@ -588,13 +588,13 @@ top-resaware's figures exactly.
        setup +12.5 ps and hold +20.1 ps after the last reroute
    * - detailed route
      - 12,170 violations after the first pass (57 minutes), 2,774 after the second (71), 234
-       after the fourth, 52 after the seventh (15); from the fifth pass on all but one or a few
-       are "Rect Only" on M4 and M5
+       after the fourth, 52 after the seventh (15), 49 after the eighth and the ninth (13
+       each); from the fifth pass on all but one or a few are "Rect Only" on M4 and M5.
+       Stopped in its tenth pass.
 
 The router's first two passes took over two hours, against 109 minutes for the whole of
 top-route-5's detailed routing, and from the fifth pass its markers are almost all "Rect Only"
-on M4 and M5, the kind that took 47 of top-route-5's 53 passes. (The run goes on; this record is of
-its state when this pass was written.) The trunk's rule is 0.072 um wide on
+on M4 and M5, the kind that took 47 of top-route-5's 53 passes. The trunk's rule is 0.072 um wide on
 M4 and M5, a width that the layers' width table (0.024, 0.12, 0.216 um and up) does not hold,
 and the router tapers it to the pins, which leaves shapes that are not rectangles.
 
@@ -606,3 +606,10 @@ repair. The trunk rides on M6 and uses M4 and M5 only down to its pins, so the n
 costs little. Its detailed route was not run, and its clock arrivals at the tile pins were not
 read (the session's report crashed on the tile pins); the flow keeps the wide rule until a
 detailed route shows the change.
+
+Since the trunk rides on M6, the change goes where the markers arise: the route stage now
+gives the trunk nets a rule at the default width on M4 and M5 (spacing still doubled) and
+0.096 um on M6 and M7 before the detailed router starts (``trunk_rule.tcl``, d4f35df), and
+the tree and global routes stay as they were. The global-route stage does not
+read that hook, so its stamp was recorded again over top-route-8's result, and the detailed
+route started again from it (top-route-8b).
