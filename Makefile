@@ -189,7 +189,7 @@ rxeq_top.synth_report.inputs = flow/rxeq_top/config.mk flow/scripts/cell_count.t
 rxeq_top.floorplan.inputs = $(rxeq_top.read) flow/rxeq_top/floorplan.mk constraints/rxeq_top.sdc flow/rxeq_top/floorplan.tcl \
 	flow/rxeq_top/footprint.tcl flow/scripts/pin_tools.tcl flow/scripts/scan_swap.tcl flow/rxeq_top/pdn.tcl \
 	flow/rxeq_top/output_stage.tcl flow/rxeq_top/wrap_link.tcl flow/rxeq_top/access_net.tcl \
-	flow/rxeq_top/decision_bus.tcl flow/rxeq_top/fixed_registers.tcl
+	flow/rxeq_top/decision_bus.tcl flow/rxeq_top/fixed_registers.tcl flow/rxeq_top/free_sites.tcl
 rxeq_top.global_place.inputs = $(rxeq_top.read) flow/rxeq_top/place.mk flow/rxeq_top/scan_chains.tcl flow/scripts/scan_stitch.tcl \
 	flow/scripts/connect_supplies.tcl
 rxeq_top.place.inputs = $(rxeq_top.read) flow/rxeq_top/place.mk flow/scripts/place_repair.tcl flow/scripts/connect_supplies.tcl

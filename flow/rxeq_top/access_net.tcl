@@ -65,26 +65,7 @@ set row_bottoms [lsort -integer [dict keys $rows]]
 if {[llength $row_bottoms] < 4} {
     error "access net: [llength $row_bottoms] rows above the tiles"
 }
-set taken [dict create]
-foreach inst [$block getInsts] {
-    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-}
-
-proc free_at {taken bottom x width} {
-    if {![dict exists $taken $bottom]} {
-        return 1
-    }
-    foreach span [dict get $taken $bottom] {
-        lassign $span left right
-        if {$x < $right && $x + $width > $left} {
-            return 0
-        }
-    }
-    return 1
-}
+set taken [placed_spans $block]
 
 # lowest rows first, outward from the channel's middle
 set total 0
@@ -119,14 +100,11 @@ for {set quarter 0} {$quarter < 4} {incr quarter} {
             lassign [lindex $slots 0] bottom x cost row
             set slots [lrange $slots 1 end]
             set flop_width [[$flop getMaster] getWidth]
-            if {$x + $flop_width > [[$row getBBox] xMax] || ![free_at $taken $bottom $x $flop_width]} {
+            if {$x + $flop_width > [[$row getBBox] xMax] || ![span_free $taken $bottom $x $flop_width]} {
                 continue
             }
             dict lappend taken $bottom [list $x [expr {$x + $flop_width}]]
-            $flop setPlacementStatus PLACED
-            $flop setOrient [$row getOrient]
-            $flop setLocation $x $bottom
-            $flop setPlacementStatus FIRM
+            fix_in_row $flop $row $x
             set placed 1
             break
         }

@@ -50,26 +50,7 @@ foreach row [$block getRows] {
     }
 }
 set strip_middle [expr {($row_top + [$core yMax]) / 2}]
-set taken [dict create]
-foreach inst [$block getInsts] {
-    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-}
-
-proc decision_free {taken bottom x width} {
-    if {![dict exists $taken $bottom]} {
-        return 1
-    }
-    foreach span [dict get $taken $bottom] {
-        lassign $span left right
-        if {$x < $right && $x + $width > $left} {
-            return 0
-        }
-    }
-    return 1
-}
+set taken [placed_spans $block]
 
 # each tile's group around its point, one register every second width
 dict for {tile members} $groups {
@@ -99,14 +80,11 @@ dict for {tile members} $groups {
         while {[llength $slots]} {
             lassign [lindex $slots 0] bottom x cost row
             set slots [lrange $slots 1 end]
-            if {![decision_free $taken $bottom $x $width]} {
+            if {![span_free $taken $bottom $x $width]} {
                 continue
             }
             dict lappend taken $bottom [list $x [expr {$x + $width}]]
-            $flop setPlacementStatus PLACED
-            $flop setOrient [$row getOrient]
-            $flop setLocation $x $bottom
-            $flop setPlacementStatus FIRM
+            fix_in_row $flop $row $x
             set placed 1
             break
         }

@@ -43,13 +43,7 @@ foreach row [$block getRows] {
     dict set rows [lindex [$row getOrigin] 1] $row
 }
 set row_bottoms [lsort -integer [dict keys $rows]]
-set taken [dict create]
-foreach inst [$block getInsts] {
-    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-}
+set taken [placed_spans $block]
 
 set placed 0
 foreach bterm [$block getBTerms] {
@@ -90,11 +84,7 @@ foreach bterm [$block getBTerms] {
         }
     }
     dict lappend taken $best [list $x [expr {$x + $width}]]
-
-    $flop setPlacementStatus PLACED
-    $flop setOrient [$row getOrient]
-    $flop setLocation $x $best
-    $flop setPlacementStatus FIRM
+    fix_in_row $flop $row $x
     incr placed
 }
 puts "Output stage: $placed decision registers fixed at the east edge"

@@ -83,13 +83,7 @@ if {[dict size $rows] == 0} {
     error "wrap link: no rows in the channel between tiles 7 and 8"
 }
 set row_bottoms [lsort -integer [dict keys $rows]]
-set taken [dict create]
-foreach inst [$block getInsts] {
-    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-}
+set taken [placed_spans $block]
 
 # nearest free row, with the register in the middle of it
 foreach entry $wrap_registers {
@@ -104,20 +98,9 @@ foreach entry $wrap_registers {
         set site [[$row getSite] getWidth]
         set x [expr {([$box xMin] + [$box xMax] - $width) / 2}]
         set x [expr {$x - ($x - [$box xMin]) % $site}]
-        set used [expr {[dict exists $taken $bottom] ? [dict get $taken $bottom] : {}}]
-        set clash 0
-        foreach span $used {
-            lassign $span left right
-            if {$x < $right && $x + $width > $left} {
-                set clash 1
-            }
-        }
-        if {!$clash} {
+        if {[span_free $taken $bottom $x $width]} {
             dict lappend taken $bottom [list $x [expr {$x + $width}]]
-            $flop setPlacementStatus PLACED
-            $flop setOrient [$row getOrient]
-            $flop setLocation $x $bottom
-            $flop setPlacementStatus FIRM
+            fix_in_row $flop $row $x
             set placed 1
             break
         }
@@ -168,16 +151,7 @@ foreach iterm $wrap_pins {
                 if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} {
                     break
                 }
-                set clash 0
-                if {[dict exists $taken $bottom]} {
-                    foreach span [dict get $taken $bottom] {
-                        lassign $span left right
-                        if {$x < $right && $x + $width > $left} {
-                            set clash 1
-                        }
-                    }
-                }
-                if {!$clash} {
+                if {[span_free $taken $bottom $x $width]} {
                     set cost [expr {abs($bottom - $pin_y) + $step * $site}]
                     if {$best eq {} || $cost < [lindex $best 0]} {
                         set best [list $cost $bottom $x $row]
