@@ -264,6 +264,12 @@ repeater of the worst link sat in the channel before tile 14 and reached tile 15
 edge. Each of the 40 wrap pins therefore gets a BUFx4f fixed in the margin beside it, at the
 pin's height, and repair sees the long wire end at that buffer's input.
 
+These four scripts and the output stage's share one site bookkeeping
+(``flow/rxeq_top/free_sites.tcl``): the spans of every cell placed so far, by row, a test that
+a span is free, and fixing a cell in a row's orientation. Each script searches its own region
+in its own order (nearest row to a pin, outward from a channel's middle, westward from the
+core edge), and records what it fixes, so that the next one sees it.
+
 Tile views
 ~~~~~~~~~~
 
