@@ -23,8 +23,9 @@ routing and sign-off repairs what is left once its session reads sign-off's own 
 these, the top's global-route stage ends at +12.5 ps setup and +20.1 ps hold with no gcell
 over capacity (top-route-8; the wrap link had read -98.6 ps in top-pinbuf, see
 `runs/closure.rst`). No top of this flow has finished detailed routing yet: top-route-8's
-router spends its later passes on "Rect Only" markers where the clock trunk's wide rule meets
-M4 and M5. Over both levels the clock met its targets on top-route-5 (insertion 538.7 ps, skew
+router spent its later passes on "Rect Only" markers where the clock trunk's wide rule meets
+M4 and M5 and was stopped; the route stage now narrows that rule on M4 and M5, and
+top-route-8b routes the same global routes again. Over both levels the clock met its targets on top-route-5 (insertion 538.7 ps, skew
 75.3 ps at SS). Every miss stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze:** the RTL is frozen at commit 67862a6, the last change under `rtl/` (declared with
