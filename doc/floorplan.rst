@@ -468,6 +468,16 @@ pitches on default wires and fed the top's registers from the tile taps, through
 that ran over the tiles to the north strip. It reached the far tiles at about 400 ps, and those
 subtrees ended at 284 ps of slew.
 
+M4 and M5 hold only the widths of their width table (0.024, 0.12, 0.216 um and up), and the
+detailed router tapers a rule's wires at every pin, so the 0.072 um wires left shapes that are
+not rectangles ("Rect Only" markers, the last violations of top-route-5 and top-route-8). With
+the resistance-aware global route the trunk runs on M6 and uses M4 and M5 only down to its
+pins, so the route stage gives the trunk nets a rule at the default width on M4 and M5, spacing
+still doubled, before the detailed router starts (``flow/rxeq_top/trunk_rule.tcl``). The tree
+and the global routes are still built with the wide rule, and the repeater plan still assumes
+M4 at three times the default width, which overstates the trunk's resistance where it runs on
+M6.
+
 The tile's own tree is the tree builder's, from its south-edge pin, with large LVT buffers and
 the clock wires estimated on M5. Sink clusters of up to 30 registers within 60 um took the tree
 from 281 buffers to 164 and its mean arrival 6 ps earlier at placement, with the same spread
