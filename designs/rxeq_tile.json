@@ -5,7 +5,7 @@
   "clocks": [{"port": "clk_core", "period_ns": 0.9033, "target_ns": 0.9033}],
   "reset": {"port": "core_reset", "active": "high", "sync": true},
   "bench": {"top": "rxeq_tile_tb", "files": ["tb/rxeq_tile_tb.sv"], "inc": [], "data": ["tests/cases/tile_*"], "seconds": 20,
-            "plusargs": ["+test=basic", "+test=saturate", "+test=reset"]},
+            "plusargs": ["+test=basic", "+test=saturate", "+test=reset", "+test=sustained"]},
   "spec": "doc/spec.rst",
   "model": "model/rxeq_model.py",
   "macros": [],

@@ -2,6 +2,7 @@
 """Writes the bench vectors in tests/cases/ from the reference model."""
 
 import argparse
+import functools
 import os
 import random
 import sys
@@ -575,8 +576,10 @@ class TopRun:
 
     # vectors
 
-    def replay(self, variant):
+    def replay(self, variant, probes=None):
         sim = Top(self.params, self.samples, landing_choice(variant))
+        for index, tile in (probes or {}).items():
+            sim.tiles[index] = tile
         trace = [sim.outputs()]
         by_cycle = {}
         for index, event in enumerate(self.events):
@@ -752,6 +755,8 @@ def set_ctrl(run, value, note=""):
     return run.write(top.ADDRESS_CTRL, value, note=note)
 
 
+# built once, because the tile's sustained run replays it
+@functools.cache
 def top_workload():
     params = Params(seed=1, hpre=10, h0=90, h1=30, h2=-12, noise=40, delay=3, cycles=13000)
     run = TopRun("workload", params)
@@ -1300,10 +1305,97 @@ def describe_top_run(run, handle):
         handle.write(line + "\n")
 
 
+# tile ports in the top workload
+
+# Tile 7 sits mid-row, so both neighbour links carry another tile's samples and neither passes
+# through a wrap register.
+SUSTAINED_TILE = 7
+
+DATA_MASK = 1 << OUT_COMPARE_DATA | (1 << OUT_RDATA) - 1
+RESPONSE_MASK = 1 << OUT_COMPARE_RESPONSE | (1 << OUT_COMPARE_RESPONSE) - (1 << OUT_RDATA)
+
+
+class PortProbe(Tile):
+    """A tile of the top model that keeps what it sees and shows at its ports."""
+
+    def __init__(self):
+        super().__init__()
+        self.inputs = []
+        self.outputs = [encode_tile_output(self)]
+
+    def edge(self, inputs):
+        self.inputs.append(inputs)
+        super().edge(inputs)
+        self.outputs.append(encode_tile_output(self))
+
+
+def comparator_word(sample, codes):
+    word = 0
+    for index, code in enumerate(codes):
+        if sample > 16 * code:
+            word |= 1 << index
+    return word
+
+
+def agrees(word, reference):
+    for flag, mask in ((OUT_COMPARE_DATA, DATA_MASK), (OUT_COMPARE_RESPONSE, RESPONSE_MASK)):
+        if reference >> flag & 1 and (word ^ reference) & mask:
+            return False
+    return True
+
+
+def tile_sustained(tile_index):
+    run = top_workload()
+    probe = PortProbe()
+    sim, _ = run.replay(0, {tile_index: probe})
+
+    # From reset until the first LMS turn has ended at the tile, and 20 cycles more so that the
+    # last coefficient update reaches dec_sym.
+    enables = [inputs.lms_enable == 1 for inputs in probe.inputs]
+    lms_first = enables.index(True)
+    lms_end = enables.index(False, lms_first)
+    cycles = lms_end + 20
+
+    # Values that the top leaves unknown before its reset are driven as reset, idle and the
+    # reset codes, so that the tile bench starts from the reset it can apply.
+    delay = run.params.delay
+    first_phase = model.PHASES * tile_index
+    reset_codes = (top.CODE_RESET,) * top.CODES
+    inputs = []
+    for cycle in range(cycles):
+        seen = probe.inputs[cycle]
+        codes = sim.dac_history[cycle - delay] if cycle >= delay else None
+        if codes is None:
+            codes = reset_codes
+        else:
+            codes = codes[top.CODES * tile_index:top.CODES * tile_index + top.CODES]
+        row = run.samples[cycle][first_phase:first_phase + model.PHASES]
+        therm = [comparator_word(sample, codes) for sample in row]
+        if seen.bins is not None:
+            assert [word.bit_count() for word in therm] == seen.bins, cycle
+        inputs.append(TileInputs(
+            1 if seen.core_reset is None else seen.core_reset,
+            seen.cnt_enable or 0,
+            seen.lms_enable or 0,
+            seen.request,
+            therm=therm,
+            post=seen.post or [0] * (model.NUM_TAPS - 2),
+            pre=seen.pre or 0))
+
+    # the tile alone must show what it showed in the top, wherever the top knew it
+    outputs = run_tile(inputs)
+    for cycle in range(cycles):
+        assert agrees(outputs[cycle], probe.outputs[cycle]), cycle
+    print(f"tile_sustained: tile {tile_index}, cycles 0 to {cycles - 1} of top_workload, "
+          f"LMS from cycle {lms_first} to {lms_end - 1}")
+    return inputs
+
+
 TILE_RUNS = {
     "basic": (tile_basic, 11),
     "saturate": (tile_saturate, 12),
     "reset": (tile_reset, 13),
+    "sustained": (tile_sustained, SUSTAINED_TILE),
 }
 
 
@@ -1315,8 +1407,8 @@ def main():
     selected = arguments.runs or list(TILE_RUNS) + list(TOP_RUNS)
     for name in selected:
         if name in TILE_RUNS:
-            builder, seed = TILE_RUNS[name]
-            write_tile_run(name, builder(seed))
+            builder, argument = TILE_RUNS[name]
+            write_tile_run(name, builder(argument))
         if name in TOP_RUNS:
             run = TOP_RUNS[name]()
             write_top_run(run)

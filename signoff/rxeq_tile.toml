@@ -12,10 +12,10 @@ synth = "build/flow/rxeq_tile/results/1_2_yosys.v"
 odb = "build/flow/rxeq_tile/results/$final.odb"
 gds = "build/flow/rxeq_tile/results/$final.gds"
 
-# The tile bench's random traffic with both loops enabled in turns stands
-# for the sustained workload, which only the top bench runs.
+# The tile's power runs on the ports of one tile (tile 7) in the top's sustained workload, from
+# reset through its first threshold turn and its first LMS turn.
 [power]
-workload = "test=basic"
+workload = "test=sustained"
 
 [[mode]]
 name = "func"

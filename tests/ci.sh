@@ -22,7 +22,13 @@ step() {
 }
 
 vectors_current() {
-    python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases
+    python3 model/gen_cases.py || return 1
+    git diff --exit-code --stat -- tests/cases || return 1
+
+    # a vector file that the generator writes but nobody committed
+    local untracked
+    untracked=$(git ls-files --others --exclude-standard -- tests/cases)
+    [ -z "$untracked" ] || { echo "not committed: $untracked"; return 1; }
 }
 
 # benches and mutants run beside the flow
