@@ -255,7 +255,18 @@ standard-cell area, tiles excluded at the top.
    * - top-route-8b
      - top
      - 67862a6, flow of d4f35df (trunk rule at the default width on M4 and M5 for the router)
-     - detailed route from top-route-8's global routes (running when recorded)
+     - detailed route from top-route-8's global routes, stopped in its tenth pass when the
+       session ended (13 markers, spacing and shorts on M2, M3 and M6, none Rect Only)
+     - +12.5 (global route, after repair)
+     -
+     - +20.1
+     - 0
+     - 13 router (pass 9)
+     - 2,729.3 (placed)
+   * - top-route-8c
+     - top
+     - 67862a6, flow of d4f35df, the same inputs as top-route-8b
+     - detailed route from top-route-8's global routes, then the ECO stage (running when recorded)
      - +12.5 (global route, after repair)
      -
      - +20.1

@@ -613,3 +613,10 @@ gives the trunk nets a rule at the default width on M4 and M5 (spacing still dou
 the tree and global routes stay as they were. The global-route stage does not
 read that hook, so its stamp was recorded again over top-route-8's result, and the detailed
 route started again from it (top-route-8b).
+
+top-route-8b's router left 11,544, 2,191, 1,816, 100, 28, 19, 14, 13 and 13 markers after its
+first nine passes, against 12,170, 2,774, 2,048, 234, 124, 96, 52, 49 and 49 in top-route-8,
+with no Rect Only marker in any pass. The last 13 were spacing and shorts on M2, M3 and M6.
+The first two passes again took about two hours (57 and 63 minutes), the later ones about four
+minutes each. The run was stopped in its tenth pass by the end of the session, before it wrote
+a routed database, and its detailed route was started again unchanged (top-route-8c).
