@@ -403,6 +403,13 @@ targets:
 	TILE_ODB=$(TILE_RESULTS)/6_final.odb TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
 		TOP_ODB=$(TOP_RESULTS)/6_final.odb bash tests/targets/run.sh
 
+# power of each level by unit, from the last sign-off run of each
+.PHONY: power-report
+power-report:
+	python3 flow/scripts/power_by_unit.py --signoff build/signoff/rxeq_tile --title rxeq_tile
+	@echo
+	python3 flow/scripts/power_by_unit.py --signoff build/signoff/rxeq_top --title rxeq_top
+
 # the project's test command, as CI runs it
 .PHONY: ci
 ci:

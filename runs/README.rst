@@ -165,7 +165,10 @@ standard-cell area, tiles excluded at the top.
      - tile
      - 67862a6, flow of 01e3354 (rebuilt from an empty build folder, ECO stage)
      - GDS, ECO stage changed nothing, SIGNOFF PASS (signoff-tile-5, 01e3354; again signoff-tile-6
-       at b6c4280, whose ECO stage read the same slack and changed nothing)
+       at b6c4280, whose ECO stage read the same slack and changed nothing; signoff-tile-7 at
+       e07e63e, with the tile's power on the new ``sustained`` bench run, failed only ``record``
+       on the power figure, 7.59 mW against 13.70 mW recorded from the random ``basic`` run; the
+       figure was recorded in signoff-tile-8, SIGNOFF PASS)
      - +7.5
      - 0
      - +4.5

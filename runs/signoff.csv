@@ -6,7 +6,7 @@ rxeq_tile,excepted_endpoints,0
 rxeq_tile,exceptions,1
 rxeq_tile,hold_slack_ns,0.004508
 rxeq_tile,period_ns,0.9033
-rxeq_tile,power_mw,13.7043
+rxeq_tile,power_mw,7.59357
 rxeq_tile,setup_slack_ns,0.007532
 rxeq_tile,synth_cells,26726
 rxeq_tile,timed_endpoints,10023
