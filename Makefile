@@ -300,10 +300,11 @@ $(TILE_PLACED_VIEWS)/rxeq_tile.lef:
 HANDOFF := $(PROJECT)/build/handoff
 .PHONY: handoff tile-handoff top-handoff handoff-check
 
-# Timing views of level $(1) by script $(2) into folder $(3), one corner a session, side by side
+# Early and late timing views of level $(1) by script $(2) into folder $(3), one corner a session,
+# side by side, with the settings $(4)
 handoff_views = mkdir -p $(3) && jobs="" && for corner in slow fast typical; do \
 		$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/$(2) NUM_CORES=1 \
-			RUN_LOG_NAME_STEM=handoff_view_$$corner ABSTRACT_DIR=$(3) ABSTRACT_CORNER=$$corner & jobs="$$jobs $$!"; \
+			RUN_LOG_NAME_STEM=handoff_view_$$corner ABSTRACT_DIR=$(3) ABSTRACT_CORNER=$$corner $(4) & jobs="$$jobs $$!"; \
 	done; status=0; for job in $$jobs; do wait $$job || status=1; done; exit $$status
 
 # Constraints of level $(1) for each mode into folder $(2), as sign-off reads them, with the
@@ -325,10 +326,11 @@ tile-handoff: tile-eco
 	bash tests/targets/rf_timing.sh --netlist $(TILE_RESULTS)/6_final.v --spef $(TILE_RESULTS)/6_final.spef \
 		--report $(HANDOFF)/rxeq_tile/rxeq_tile_register_file_timing.rpt
 
-# The top's views read the tile views that the top was built with, from $(TILE_ABSTRACT).
-top-handoff: top-eco
+# The top's views read the tile's own hand-off views, which the read-back's netlist session of the
+# top reads too.
+top-handoff: top-eco tile-handoff
 	mkdir -p $(HANDOFF)/rxeq_top
-	$(call handoff_views,rxeq_top,write_top_abstract.tcl,$(HANDOFF)/rxeq_top)
+	$(call handoff_views,rxeq_top,write_top_abstract.tcl,$(HANDOFF)/rxeq_top,TILE_VIEWS=$(HANDOFF)/rxeq_tile)
 	$(call handoff_sdcs,rxeq_top,$(HANDOFF)/rxeq_top)
 	$(call orfs,rxeq_top) run RUN_SCRIPT=$(PROJECT)/flow/scripts/pin_order.tcl RUN_LOG_NAME_STEM=pin_order \
 		PIN_ORDER_FILE=$(HANDOFF)/rxeq_top/rxeq_top.pins

@@ -417,8 +417,8 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels to ``build/handoff/rxeq_tile/`` and
 ``build/handoff/rxeq_top/``, from each level's layout under sign-off (the ECO stage's result).
-The timing views are written one corner a session, and the top's are written against the tile
-views that the top was built with.
+The timing views are written one corner a session, and the top's are written against the tile's
+own hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -432,9 +432,10 @@ views that the top was built with.
      - outline, signal pins by edge and layer, obstructions on every routing layer up to the
        supply layer, supply pins (M5 for the tile, M9 for the top)
    * - Liberty
-     - one timing model for each corner: slow (SS, 0.63 V, 100 C), typical (TT) and fast (FF).
-       Input checks are timed with the 5% derates, and each clock pin carries the mean
-       insertion (see `Clock balance`_)
+     - two timing models for each corner of slow (SS, 0.63 V, 100 C), typical (TT) and fast
+       (FF): the late view (``rxeq_tile_slow.lib``) for setup and the early view
+       (``rxeq_tile_slow_early.lib``) for hold. Input checks are timed with the 5% derates, and
+       each clock pin carries the mean insertion (see `Clock balance`_)
    * - netlist
      - Verilog of each level, the top's with the 16 tile instances, whose netlist is the tile's
        own view
@@ -448,29 +449,48 @@ views that the top was built with.
    * - register-file timing
      - the tile's worst slack of the counter increment and level read paths at SS and FF
 
+The two views of a corner hold the same cell with the same checks. The early view has the
+clock-to-output delays of the shortest paths and the smallest pin capacitances, so it must be
+read for the early analysis only, as in OpenSTA::
+
+    read_liberty -max rxeq_tile_slow.lib
+    read_liberty -min rxeq_tile_slow_early.lib
+
+The clock-to-output delays are tables over the slew at the clock pin and the load on the
+output, and are taken without the derates, which chip integration applies. Both views are exact
+where the SDC puts the block, with a ``BUFx2_ASAP7_75t_R`` driving every input pin and 5 fF on
+every output. Each input's check values are corrected so that a lumped driver in front of the
+pin's capacitance gives the slack that the same driver gives through the pin's own wire, which
+matters for long input wires (14 fF on the tile's ``scan_in[0]``). The tables carry the slopes
+away from that point. The mean insertion is taken at the slew that this driver gives the clock
+pin.
+
 ``make handoff-check`` reads every view back. It checks that each is present and not empty,
 reads the LEF into OpenROAD, times each level's LEF and Liberty at every corner around one
 instance against a session of the netlist and SPEF with the committed ``func`` constraints,
 port by port within 5 ps, checks the GDS for one top cell, no empty cell, the kit's layers and
 cells and, in the top, 16 placements equal to the tile's own GDS, and checks the pin order
-against the LEF and the register-file report for its verdict. It must also refuse six bad
-copies of the tile's views.
+against the LEF and the register-file report for its verdict. It must also refuse seven bad
+copies of the tile's views, among them the early and the late view swapped.
 
 ``make handoff`` has not been run on a top layout of this flow, since none has finished
-detailed routing yet. The release run will write and read back the first. The view scripts
-and the read-back were tried once, on tile-route-1 and top-route-4 with the views written by
-hand (the hand-off record among the run records). That read-back failed 7 of its 19 checks,
-and these misses are not fixed:
+detailed routing yet. The release run will write and read back the first.
 
 .. figures from run tile-route-1
 
 .. figures from run top-route-4
 
-- Output hold is optimistic in every Liberty view, by up to 17.8 ps in the tile and 42 ps in
-  the top (``ahb_hresp``) at SS, because each arc has one delay, taken from the late analysis.
-  Chip-level hold on the block's outputs should therefore be checked with the netlist and SPEF.
-- Input setup at SS is optimistic by 4.5 to 5.7 ps in the tile's view and by up to 16.7 ps in
-  the top's (``scan_in``).
+.. figures from run tile-route-3
+
+The view scripts and the read-back were first tried on tile-route-1 and top-route-4 with the
+views written by hand (the hand-off record among the run records). That read-back found the
+views optimistic in output hold by up to 17.8 ps in the tile and 42 ps in the top, because
+each arc held one delay from the late analysis. The early views fix this. The tile's views of
+the frozen layout now agree with its netlist within 1.9 ps on every port slack at every corner
+(the second read-back in the same record). These misses remain:
+
+- The top's early and late views have not been written or read back, since no routed top
+  exists. Input-to-output arcs, if the top has any, keep their late delay in the early view.
 - The top's GDS drew every kit cell that the tile uses twice, once from the kit and once from
   the tile's GDS. The top's GDS merge now reads a copy of the tile's GDS with the kit cells left
   empty, which no read-back has checked yet.

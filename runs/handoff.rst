@@ -247,3 +247,143 @@ Not checked
 - The register-file report beyond its verdict lines.
 - The top against a sign-off report, since none exists for that database.
 - The views of the new tile, which was still being routed.
+
+Second read-back: early and late views
+--------------------------------------
+
+The views of the tile's frozen layout (tile-route-3, the database of signoff-tile-8) still
+missed the 5 ps tolerance at every corner. We traced four causes in the tile's sessions:
+
+- Output hold. Each clock-to-output arc held the late delay, 18 ps longer than the early one
+  on ``nbr_post_out[2]`` at SS.
+- The clock pin's slew. The view was timed with the top tree's 70 ps at the pin, while the SDC's
+  ``BUFx2_ASAP7_75t_R`` gives the pin 98 ps (late) and 90 ps (early) at SS. The check tables
+  follow the slew but the mean insertion and the clock-to-output arcs did not, so inputs and
+  outputs moved apart by about 2.5 ps. The early analysis also sees a smaller pin
+  capacitance (12.0 fF against 13.1 fF on ``clk_core``), which the single view could not
+  carry.
+- Output wires. ``nbr_pre_early_out[5]`` has 11.7 fF of wire, and the SDC's 5 fF at its far
+  end costs 30 ps of wire delay in the netlist, which the driver's load table leaves out.
+- A long input wire. ``scan_in[0]`` runs 14 fF of wire to its input buffer. A lumped driver in
+  front of that capacitance, followed by the view's table from an ideal edge at the pin, comes
+  out 5.4 ps later than the same driver through the wire.
+
+``make tile-handoff`` now writes two views of each corner, ``rxeq_tile_<corner>.lib`` (late) and
+``rxeq_tile_<corner>_early.lib`` (early), with ``flow/scripts/handoff_timing.tcl`` after
+``write_abstract.tcl``. The clock-to-output arcs are tables over the clock pin's slew (10, 50
+and 130 ps) and the output load, taken with the derates set aside from the longest paths for the
+late view and the shortest for the early one, and moved so that they give the timed delay at
+the SDC's 5 fF. The early view carries the smallest pin capacitances. The mean insertion is
+taken at the slews that the SDC's driver gives the clock pin. Each input's check values are
+moved by the difference between the slack with that driver through the pin's wire and the
+slack with the lumped driver in front of the view, by up to 6.4 ps (``scan_in[0]``). The lumped
+driver's delay and slew are timed on a scratch instance of the driving cell in the writer's own
+session. The read-back reads the late view with ``read_liberty -max`` and the early view with
+``-min``. A tile view took 8 to 9 minutes with three sessions at a time on a loaded machine,
+about one minute of it for the two views.
+
+.. list-table:: Tile read-back, view against netlist, worst slack and largest gap in ps
+   :header-rows: 1
+
+   * - corner
+     - group
+     - before: view, netlist
+     - before: gap
+     - after: view, netlist
+     - after: gap
+   * - slow
+     - input setup
+     - 36.8, 31.5
+     - 5.4 (``scan_in[1]``)
+     - 30.5, 31.5
+     - 1.9 (``nbr_post_in[11]``)
+   * - slow
+     - input hold
+     - 8.5, 6.8
+     - 6.7 (``scan_in[0]``)
+     - 6.0, 6.8
+     - 1.2 (``lms_enable``)
+   * - slow
+     - output setup
+     - 69.0, 68.9
+     - 4.9 (``nbr_pre_early_out[5]``)
+     - 68.8, 68.9
+     - 0.1
+   * - slow
+     - output hold
+     - 111.1, 95.9
+     - 16.2 (``nbr_post_out[2]``)
+     - 95.7, 95.9
+     - 0.3
+   * - fast
+     - input setup
+     - 251.5, 254.0
+     - 5.6 (``scan_in[0]``)
+     - 252.2, 254.0
+     - 1.8 (``acc_req_op[0]``)
+   * - fast
+     - input hold
+     - 5.7, 4.5
+     - 5.9 (``scan_in[0]``)
+     - 3.5, 4.5
+     - 1.2 (``cnt_enable``)
+   * - fast
+     - output setup
+     - 180.6, 180.3
+     - 6.9 (``nbr_pre_early_out[5]``)
+     - 180.4, 180.3
+     - 0.0
+   * - fast
+     - output hold
+     - 52.2, 45.9
+     - 8.0 (``nbr_post_out[2]``)
+     - 46.0, 45.9
+     - 0.1
+   * - typical
+     - input setup
+     - 206.5, 206.9
+     - 3.3 (``scan_in[0]``)
+     - 205.7, 206.9
+     - 1.3 (``acc_req_op[0]``)
+   * - typical
+     - input hold
+     - 9.3, 6.5
+     - 7.9 (``scan_in[0]``)
+     - 6.7, 6.5
+     - 0.4 (``acc_req_addr[4]``)
+   * - typical
+     - output setup
+     - 140.7, 141.1
+     - 5.2 (``nbr_pre_early_out[5]``)
+     - 140.5, 141.1
+     - 0.6
+   * - typical
+     - output hold
+     - 74.7, 66.0
+     - 10.3 (``nbr_post_out[28]``)
+     - 65.3, 66.0
+     - 0.8
+
+Before, 91, 84 and 89 of the 496 port slacks differed by more than 5 ps at SS, FF and TT.
+After, none did, and the tile's port timing passed at all three corners, also against the
+worst port figures of signoff-tile-8 (output hold 95.7 ps from the view against 95.9 ps at SS,
+46.0 against 45.9 at FF). The inputs are left 0.8 to 1.9 ps pessimistic in setup, and in hold
+between 1.2 ps pessimistic and 0.4 ps optimistic. The early views alone brought output hold
+within 1.6 ps at SS, and the slew of the SDC's driver removed a common 2.9 ps from output
+setup.
+
+::
+
+    PORT TIMING rxeq_tile slow PASS
+    PORT TIMING rxeq_tile fast PASS
+    PORT TIMING rxeq_tile typical PASS
+    PASS  early_and_late_swapped refused (1 s)
+
+The read-back now also refuses the early and the late view swapped: 496 port slacks then differ
+by more than 5 ps. The other six bad copies are refused as before.
+
+Not checked: the top's views. ``write_top_abstract.tcl`` now goes through the same steps, reads
+the tile's hand-off views (late for setup, early for hold) as the top's netlist session does, and
+keeps its own derate correction of the check values, but no routed top exists to write them
+from. Input-to-output arcs keep their late delay in the early view, and a clock-to-output arc
+without a load table stops the writer.

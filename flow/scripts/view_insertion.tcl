@@ -8,10 +8,10 @@
 # the mean itself, midway between early and late as the SDC takes it, and
 # the mean early and late arrival, which the budgets' hold and setup checks
 # count from under OCV. It is measured in the session that writes the view,
-# with the clock pin switching as it does there, so it counts from the pin
-# as the view's arcs do. Hardened blocks inside the level are left out, as
-# the SDC leaves them out.
-proc add_mean_insertion {view} {
+# with the clock pin switching as the SDC's driver switches it, so it
+# counts from the pin as the view's arcs do at that slew. Hardened blocks
+# inside the level are left out, as the SDC leaves them out.
+proc mean_insertion {} {
     set blocks {}
     foreach lib [[ord::get_db] getLibs] {
         foreach master [$lib getMasters] {
@@ -37,17 +37,20 @@ proc add_mean_insertion {view} {
             incr count
         }
         if {!$count} {
-            error "add_mean_insertion: $name reaches no register"
+            error "mean_insertion: $name reaches no register"
         }
         set early [expr {$early / $count}]
         set late [expr {$late / $count}]
         if {abs(($early + $late) / 2.0 - $mean) > 1.0} {
-            error "add_mean_insertion: $name early $early and late $late over $count register pins miss the mean $mean"
+            error "mean_insertion: $name early $early and late $late over $count register pins miss the mean $mean"
         }
         dict set attributes $name [list mean_clock_insertion $mean mean_clock_insertion_early $early \
             mean_clock_insertion_late $late]
     }
+    return $attributes
+}
 
+proc write_mean_insertion {view attributes} {
     set file [open $view]
     set lines [split [read $file] "\n"]
     close $file
@@ -72,7 +75,7 @@ proc add_mean_insertion {view} {
     }
     foreach name [dict keys $attributes] {
         if {$name ni $found} {
-            error "add_mean_insertion: $view has no pin $name for the clock of that name"
+            error "write_mean_insertion: $view has no pin $name for the clock of that name"
         }
     }
 
@@ -80,6 +83,6 @@ proc add_mean_insertion {view} {
     puts -nonewline $file [join $written "\n"]
     close $file
     dict for {name values} $attributes {
-        puts "add_mean_insertion: $name $values in $view"
+        puts "write_mean_insertion: $name $values in $view"
     }
 }

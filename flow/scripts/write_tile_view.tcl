@@ -1,14 +1,10 @@
-# Tile abstract for the hand-off: write_abstract.tcl with the mean clock insertion in its view
+# Tile views for the hand-off: write_abstract.tcl, then an early and a late view of the corner
 
-source [file dirname [info script]]/view_insertion.tcl
+source [file dirname [info script]]/handoff_timing.tcl
 
-# The mean is taken right after write_timing_model, while the clock pin still
-# has the view's slew. write_abstract.tcl sweeps that slew afterwards for its
-# check tables, and rewrites the view keeping every other line.
-rename ::write_timing_model ::write_timing_model_alone
-proc ::write_timing_model {args} {
-    ::write_timing_model_alone {*}$args
-    add_mean_insertion [lindex $args end]
-}
-
+handoff::record_derates
 source [file dirname [info script]]/write_abstract.tcl
+handoff::stop_recording
+
+set view $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$::env(ABSTRACT_CORNER).lib
+handoff::write_views $view lumped $::env(RESULTS_DIR)/6_final.spef

@@ -1,19 +1,22 @@
-# Top abstract: LEF and one timing view for the corner named in ABSTRACT_CORNER
+# Top abstract: LEF and an early and a late timing view for the corner named in ABSTRACT_CORNER
 
-source [file dirname [info script]]/view_insertion.tcl
+source [file dirname [info script]]/handoff_timing.tcl
 set corner $::env(ABSTRACT_CORNER)
 set dir $::env(ABSTRACT_DIR)
 
-# standard cells and the tiles' view of the same corner
+# standard cells and the tiles' views of the same corner
+# The tiles come in as their own hand-off views from TILE_VIEWS, late for
+# setup and early for hold, as the read-back times the top's netlist.
 set cell_libs [dict get [dict create slow $::env(WC_NLDM_LIB_FILES) fast $::env(BC_NLDM_LIB_FILES) \
     typical $::env(TC_NLDM_LIB_FILES)] $corner]
-set tile_slow [lsearch -inline -glob $::env(SLOW_LIB_FILES) *rxeq_tile_slow.lib]
-if {$tile_slow eq ""} {
-    error "write_top_abstract: no rxeq_tile_slow.lib in SLOW_LIB_FILES"
-}
-foreach lib [concat $cell_libs [string map [list _slow.lib _$corner.lib] $tile_slow]] {
+foreach lib $cell_libs {
     read_liberty $lib
 }
+if {![info exists ::env(TILE_VIEWS)]} {
+    error "write_top_abstract: TILE_VIEWS names no folder of tile hand-off views"
+}
+read_liberty -max $::env(TILE_VIEWS)/rxeq_tile_$corner.lib
+read_liberty -min $::env(TILE_VIEWS)/rxeq_tile_${corner}_early.lib
 
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
@@ -24,7 +27,9 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 0
 rename ::set_driving_cell ::sdc_driving_cell
 proc ::set_driving_cell {args} {}
+handoff::record_derates
 source $::env(SDC_FILE)
+handoff::stop_recording
 rename ::set_driving_cell {}
 rename ::sdc_driving_cell ::set_driving_cell
 set_propagated_clock [all_clocks]
@@ -33,8 +38,8 @@ set_clock_latency -source 0 [all_clocks]
 
 # clock slew at the block pins
 # The slew that the SDC's BUFx2_ASAP7_75t_R driver gives each clock pin with
-# the routed top's load (ps), so that the arcs start from the same edge as
-# at sign-off, without the driver's own delay.
+# the routed top's load (ps), so that the check values start from the same
+# edge as at sign-off, without the driver's own delay.
 set clock_slews {
     clk_core {slow 20 typical 14 fast 11}
     hclk {slow 46 typical 32 fast 25}
@@ -45,7 +50,6 @@ dict for {port slews} $clock_slews {
 
 set view $dir/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $view
-add_mean_insertion $view
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $dir/$::env(DESIGN_NAME).lef
 }
@@ -119,3 +123,6 @@ set file [open $view w]
 puts -nonewline $file [join $written "\n"]
 close $file
 puts "write_top_abstract: $corrected setup and hold values of $view now carry the derates"
+
+handoff::derates_again
+handoff::write_views $view current $::env(RESULTS_DIR)/6_final.spef

@@ -5,7 +5,8 @@ set level $::env(HANDOFF_LEVEL)
 set corner $::env(HANDOFF_CORNER)
 set out [open $::env(HANDOFF_OUT) w]
 
-# The top's tiles come in as their hand-off LEF and Liberty views.
+# The top's tiles come in as their hand-off LEF and their late and early
+# Liberty views.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -14,8 +15,10 @@ read_cell_libraries $corner
 foreach view $::env(HANDOFF_BLOCK_VIEWS) {
     if {[string match *.lef $view]} {
         read_lef $view
+    } elseif {[string match *_early.lib $view]} {
+        read_liberty -min $view
     } else {
-        read_liberty $view
+        read_liberty -max $view
     }
 }
 

@@ -11,7 +11,7 @@ GROUPS = [("input", "setup"), ("input", "hold"), ("output", "setup"), ("output",
 
 
 def read_session(path):
-    pins = {"lef_pin": {}, "lib_pin": {}, "netlist_pin": {}, "supply": {}}
+    pins = {"lef_pin": {}, "lib_pin": {}, "early_lib_pin": {}, "netlist_pin": {}, "supply": {}}
     slacks = {}
     with open(path) as lines:
         for line in lines:
@@ -85,9 +85,11 @@ def main():
     label = f"{args.level} {args.corner}"
 
     # write_timing_model lists the supply pins as inputs.
-    liberty_pins = {name: direction for name, direction in view_pins["lib_pin"].items()
-                    if name not in view_pins["supply"]}
-    problems = pin_differences("Liberty view", view_pins["lef_pin"], liberty_pins)
+    problems = []
+    for kind, view_name in (("lib_pin", "late Liberty view"), ("early_lib_pin", "early Liberty view")):
+        liberty_pins = {name: direction for name, direction in view_pins[kind].items()
+                        if name not in view_pins["supply"]}
+        problems += pin_differences(view_name, view_pins["lef_pin"], liberty_pins)
     problems += pin_differences("netlist", view_pins["lef_pin"], netlist_pins["netlist_pin"])
     if not view_pins["lef_pin"]:
         problems.append("no LEF pins read")

@@ -52,19 +52,19 @@ supply_layer() {
     esac
 }
 
-# view_session LEVEL CORNER LEF LIBERTY SDC OUTPUT
+# view_session LEVEL CORNER LEF LATE_LIBERTY EARLY_LIBERTY SDC OUTPUT
 view_session() {
     HANDOFF_LEVEL=$1 HANDOFF_CORNER=$2 HANDOFF_SUPPLY_LAYER=$(supply_layer "$1") HANDOFF_LEF=$3 \
-        HANDOFF_LIB=$4 HANDOFF_SDC=$5 HANDOFF_OUT=$6 \
+        HANDOFF_LIB=$4 HANDOFF_LIB_EARLY=$5 HANDOFF_SDC=$6 HANDOFF_OUT=$7 \
         openroad -no_splash -exit -threads 1 tests/handoff/view_session.tcl
 }
 
 # netlist_session LEVEL CORNER NETLIST SPEF OUTPUT
-# The top's tiles are read as the tile's hand-off LEF and Liberty.
+# The top's tiles are read as the tile's hand-off LEF and its late and early Liberty.
 netlist_session() {
     local views=""
     if [ "$1" = rxeq_top ]; then
-        views="$handoff/rxeq_tile/rxeq_tile.lef $handoff/rxeq_tile/rxeq_tile_$2.lib"
+        views="$handoff/rxeq_tile/rxeq_tile.lef $handoff/rxeq_tile/rxeq_tile_$2.lib $handoff/rxeq_tile/rxeq_tile_$2_early.lib"
     fi
     HANDOFF_LEVEL=$1 HANDOFF_CORNER=$2 HANDOFF_BLOCK_VIEWS=$views HANDOFF_NETLIST=$3 HANDOFF_SPEF=$4 \
         HANDOFF_CONSTRAINTS=constraints/$1.sdc HANDOFF_OUT=$5 \
@@ -76,8 +76,8 @@ sessions() {
     local level=$1 corner=$2
     local dir=$handoff/$level
     local stem=$out/sessions/${level}_$corner
-    view_session "$level" "$corner" "$dir/$level.lef" "$dir/${level}_$corner.lib" "$dir/${level}_func.sdc" \
-        "${stem}_view.txt" > "${stem}_view.log" 2>&1
+    view_session "$level" "$corner" "$dir/$level.lef" "$dir/${level}_$corner.lib" "$dir/${level}_${corner}_early.lib" \
+        "$dir/${level}_func.sdc" "${stem}_view.txt" > "${stem}_view.log" 2>&1
     echo $? > "${stem}_view.status"
     netlist_session "$level" "$corner" "$dir/$level.v" "$dir/$level.spef" "${stem}_netlist.txt" \
         > "${stem}_netlist.log" 2>&1
@@ -110,8 +110,9 @@ port_timing() {
 views_present() {
     local level=$1 dir=$handoff/$1 missing=0 file
     shift
-    for file in $level.gds $level.lef ${level}_slow.lib ${level}_fast.lib ${level}_typical.lib $level.v \
-        $level.spef ${level}_func.sdc ${level}_shift.sdc $level.pins "$@"; do
+    for file in $level.gds $level.lef ${level}_slow.lib ${level}_fast.lib ${level}_typical.lib ${level}_slow_early.lib \
+        ${level}_fast_early.lib ${level}_typical_early.lib $level.v $level.spef ${level}_func.sdc ${level}_shift.sdc \
+        $level.pins "$@"; do
         if [ ! -s "$dir/$file" ]; then
             echo "missing or empty: $dir/$file"
             missing=1
@@ -155,20 +156,26 @@ check tile_pin_order python3 tests/handoff/pin_order_check.py --pins "$handoff/r
 check top_pin_order python3 tests/handoff/pin_order_check.py --pins "$handoff/rxeq_top/rxeq_top.pins" \
     --lef "$handoff/rxeq_top/rxeq_top.lef" --macro rxeq_top
 
-# Bad copies of the tile's views: a LEF cut halfway, the fast view in place of the slow one, a
-# netlist with one port renamed, a GDS with an empty cell, a GDS with a layer outside the kit and
-# a pin order with two pins swapped
+# Bad copies of the tile's views: a LEF cut halfway, the fast views in place of the slow ones,
+# the early and the late view swapped, a netlist with one port renamed, a GDS with an empty cell,
+# a GDS with a layer outside the kit and a pin order with two pins swapped
 bad=$out/negative
 tile=$handoff/rxeq_tile
 python3 tests/handoff/break_views.py truncated-lef "$tile/rxeq_tile.lef" "$bad/truncated.lef"
 refuse lef_truncated "ODB-0292\] LEF data from .*truncated.lef is discarded due to errors" \
-    view_session rxeq_tile slow "$bad/truncated.lef" "$tile/rxeq_tile_slow.lib" "$tile/rxeq_tile_func.sdc" \
-    "$bad/truncated_view.txt"
+    view_session rxeq_tile slow "$bad/truncated.lef" "$tile/rxeq_tile_slow.lib" "$tile/rxeq_tile_slow_early.lib" \
+    "$tile/rxeq_tile_func.sdc" "$bad/truncated_view.txt"
 
-view_session rxeq_tile slow "$tile/rxeq_tile.lef" "$tile/rxeq_tile_fast.lib" "$tile/rxeq_tile_func.sdc" \
-    "$bad/fast_as_slow_view.txt" > "$bad/fast_as_slow_view.log" 2>&1
+view_session rxeq_tile slow "$tile/rxeq_tile.lef" "$tile/rxeq_tile_fast.lib" "$tile/rxeq_tile_fast_early.lib" \
+    "$tile/rxeq_tile_func.sdc" "$bad/fast_as_slow_view.txt" > "$bad/fast_as_slow_view.log" 2>&1
 refuse liberty_of_another_corner "^PORT TIMING rxeq_tile slow FAIL: .*port slacks differ by more than" \
     python3 tests/handoff/port_timing.py --level rxeq_tile --corner slow --view "$bad/fast_as_slow_view.txt" \
+    --netlist "$out/sessions/rxeq_tile_slow_netlist.txt" --tolerance "$tolerance"
+
+view_session rxeq_tile slow "$tile/rxeq_tile.lef" "$tile/rxeq_tile_slow_early.lib" "$tile/rxeq_tile_slow.lib" \
+    "$tile/rxeq_tile_func.sdc" "$bad/early_as_late_view.txt" > "$bad/early_as_late_view.log" 2>&1
+refuse early_and_late_swapped "^PORT TIMING rxeq_tile slow FAIL: .*port slacks differ by more than" \
+    python3 tests/handoff/port_timing.py --level rxeq_tile --corner slow --view "$bad/early_as_late_view.txt" \
     --netlist "$out/sessions/rxeq_tile_slow_netlist.txt" --tolerance "$tolerance"
 
 sed -E 's/\<acc_req_valid\>/acc_req_ready/g' "$tile/rxeq_tile.v" > "$bad/renamed_port.v"

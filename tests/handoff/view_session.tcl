@@ -57,21 +57,32 @@ for {set level_number 1} {$level_number <= [$highest getRoutingLevel]} {incr lev
 }
 puts $out "obstructions [lsort [dict keys $obstructed]]"
 
-# Liberty view
+# Liberty views
+# Chip integration reads the late view for setup and the early view for
+# hold, each with the kit's cells of the same corner.
 read_cell_libraries $corner
-read_liberty $::env(HANDOFF_LIB)
-set cells [get_lib_cells -quiet */$level]
-if {[llength $cells] != 1} {
-    fail "[llength $cells] Liberty cells named $level, one expected"
-}
-set lib_pins {}
-foreach port [get_lib_pins -of_objects $cells] {
-    dict set lib_pins [get_full_name $port] [get_property $port direction]
-}
-dict for {name direction} $lib_pins {
-    # A bus is listed beside its bits.
-    if {![dict size [dict filter $lib_pins key "$name\\\[*"]]} {
-        puts $out "lib_pin $name $direction"
+read_liberty -max $::env(HANDOFF_LIB)
+read_liberty -min $::env(HANDOFF_LIB_EARLY)
+foreach {label path} [list lib_pin $::env(HANDOFF_LIB) early_lib_pin $::env(HANDOFF_LIB_EARLY)] {
+    set file [open $path]
+    set found [regexp {library\s*\(\s*"?([^\s")]+)"?\s*\)} [read $file 4096] -> library]
+    close $file
+    if {!$found} {
+        fail "$path is no Liberty library"
+    }
+    set cells [get_lib_cells -quiet $library/$level]
+    if {[llength $cells] != 1} {
+        fail "[llength $cells] Liberty cells named $level in $path, one expected"
+    }
+    set lib_pins {}
+    foreach port [get_lib_pins -of_objects $cells] {
+        dict set lib_pins [get_full_name $port] [get_property $port direction]
+    }
+    dict for {name direction} $lib_pins {
+        # A bus is listed beside its bits.
+        if {![dict size [dict filter $lib_pins key "$name\\\[*"]]} {
+            puts $out "$label $name $direction"
+        }
     }
 }
 
