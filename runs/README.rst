@@ -276,6 +276,18 @@ standard-cell area, tiles excluded at the top.
      - 0
      -
      - 2,729.3 (placed)
+   * - top-pdn10
+     - top
+     - 67862a6, flow of fae1ea8 with the M8 strap pairs every 10.8 um instead of 5.4 um and
+       the trunk rule at the default width on M4 and M5 from the tree on (a trial in its own
+       build folder, 4 threads)
+     - detailed route, stopped in its second pass (a trial of the router's time)
+     - +8.8 (global route, after repair)
+     -
+     - +20.0
+     - 0
+     - 11,666 router (pass 1)
+     -
    * - top-resaware
      - top
      - 67862a6, flow of b6c4280 (resistance-aware global route), from top-pinbuf's tree

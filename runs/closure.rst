@@ -620,3 +620,54 @@ with no Rect Only marker in any pass. The last 13 were spacing and shorts on M2,
 The first two passes again took about two hours (57 and 63 minutes), the later ones about four
 minutes each. The run was stopped in its tenth pass by the end of the session, before it wrote
 a routed database, and its detailed route was started again unchanged (top-route-8c).
+
+Router time and the M8 grid (top-pdn10)
+---------------------------------------
+
+The top's detailed router spends two hours of a session in its first two passes (about 7 CPU
+hours each at 8 threads), for 27,595 nets over 1,071 um. Its markers after the fifth pass of
+top-route-8b sat in the south strip, among the DAC bank's registers and clock gates, where the
+trunk, the bank's gated clocks on M6 and the supply via stacks meet (``5_route_drc.rpt-5``)::
+
+    violation type: Short
+        srcs: net:VSS net:clknet_0_u_dac_bank.group\[15\].u_clock_gate.clk_out
+        bbox = (989.5530, 3.3920) - (989.6070, 3.4020) on Layer M6
+    violation type: Metal Spacing
+        srcs: net:clk_trunk_1_8_2_out
+        bbox = (881.8680, 1.3440) - (881.9640, 1.3760) on Layer M6
+
+The M5 to M8 via stacks of the grid stand at every crossing of a strip's or tile's M5 strap
+with an M8 strap, 9,891 stacks in all, each with an M6 pad of 0.216 by 0.544 um, and 39% of
+the M6 tracks run under an M8 pair. The trial top-pdn10 halved the M8 pairs (every 10.8 um,
+one still on the tile row's middle) and, in the same run, gave the trunk its narrow M4 and M5
+rule from the tree on (the trunk plan then spaces repeaters for M6 at the rule's width:
+``BUFx16f`` every 180 um, against 140 um planned for M4). It ran from the floorplan at 4
+threads in a build folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-route-8c (8 threads)
+     - top-pdn10 (4 threads)
+   * - tile clock pins after the tree
+     - 341.1 to 342.1 ps
+     - 338.7 to 341.9 ps
+   * - global route, worst setup and hold after repair
+     - +12.5 ps, +20.1 ps
+     - +8.8 ps, +20.0 ps
+   * - global routing time
+     - 609 s
+     - 370 s
+   * - first detailed-route pass, markers after it
+     - 11,544
+     - 11,666
+   * - first detailed-route pass, CPU time
+     - 7 h 11 min
+     - 5 h 59 min
+
+Half the stacks cut the first pass's CPU time by 17% and left its markers where they were, so
+the grid is not what makes the router slow, and the grid stays as it is (its drop, 0.74% of
+the top's 2%, was not measured on the trial). The trial was stopped in its second pass, before
+it could show the trunk rule at the tree's own width in the later passes, so the flow keeps
+the rule narrowed by the route stage.
