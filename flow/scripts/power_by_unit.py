@@ -39,13 +39,14 @@ kinds = [
 
 
 def group_of(instance, cell):
-    unit = instance.split("/")[0]
-    if "/" in instance and unit.startswith("u_"):
-        return unit
+    # The tile keeps its hierarchy, the top's netlist is flat with dotted names.
+    unit = re.match(r"(u_\w+?)[./]", instance)
+    if unit:
+        return unit.group(1)
     for kind, pattern in kinds:
         if pattern.match(instance):
             return kind
-    return "other top-level cells"
+    return "logic with generated names"
 
 
 power = defaultdict(float)
