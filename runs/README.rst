@@ -269,13 +269,15 @@ standard-cell area, tiles excluded at the top.
    * - top-route-8c
      - top
      - 67862a6, flow of d4f35df, the same inputs as top-route-8b
-     - detailed route from top-route-8's global routes, then the ECO stage (running when recorded)
-     - +12.5 (global route, after repair)
-     -
-     - +20.1
+     - GDS; detailed route from top-route-8's global routes, no marker after 12 passes (3 h 2 min);
+       whole sign-off of the routed layout before the ECO stage (signoff-top-finish-8c) FAIL on
+       setup and slew only; ECO stage and sign-off of its result running when recorded
+     - -24.4 (sign-off, 2 endpoints)
+     - -25.1
+     - +4.9
      - 0
-     -
-     - 2,729.3 (placed)
+     - 0 router, 0 deck
+     - 3,247.5
    * - top-pdn10
      - top
      - 67862a6, flow of fae1ea8 with the M8 strap pairs every 10.8 um instead of 5.4 um and
@@ -304,10 +306,11 @@ of ``NUM_TAPS``), :doc:`checks` (the project's own checks, each seen to fail onc
 :doc:`routing` (clock trees, routing and the first sign-off of both levels) and
 :doc:`closure` (the runs at the frozen outline), :doc:`tile_views` (the tile's timing
 views against flat timing), :doc:`eco` (the ECO stage, tried on the previous pass) and
-:doc:`handoff` (the first read-back of the hand-off views). Sign-off's own
+:doc:`handoff` (the read-backs of the hand-off views). Sign-off's own
 figures of each recorded run are in ``signoff.csv`` (written by ``signoff run --record``).
 Report excerpts: ``register_file_timing.txt`` (the hand-off report of the register file),
 ``scan_shift.txt``, ``targets.txt`` and ``flat_timing.txt``. The layouts are drawn by
-``flow/scripts/layout_picture.py`` (each cell in the colour of its unit, the tiles as grey
-boxes at the top): ``rxeq_tile_placed.png``, ``rxeq_top_placed.png``, ``rxeq_tile_routed.png``
-and ``rxeq_top_routed.png``.
+``flow/scripts/layout_picture.py`` (each cell in the colour of its unit): ``rxeq_tile_placed.png``,
+``rxeq_top_placed.png`` and ``rxeq_tile_routed.png`` with the tiles as grey boxes at the top, and
+``rxeq_top_routed.png`` (top-route-8c) with the tiles' own cells drawn in and a legend of the
+units. :doc:`power` gives the power of both levels by unit on the sustained workload.

@@ -671,3 +671,60 @@ the grid is not what makes the router slow, and the grid stays as it is (its dro
 the top's 2%, was not measured on the trial). The trial was stopped in its second pass, before
 it could show the trunk rule at the tree's own width in the later passes, so the flow keeps
 the rule narrowed by the route stage.
+
+Top (top-route-8c)
+------------------
+
+top-route-8c ran top-route-8b's detailed route again from the same global routes, at the same
+8 threads, and repeated its markers pass for pass (11,544 after the first, 13 after the eighth
+and the ninth), so the router is deterministic here. The router then switched to its repair of
+stubborn tiles, which cleared the last markers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - kind
+     - markers after it
+     - time
+   * - 1 to 4
+     - optimization
+     - 11,544, 2,191, 1,816, 100
+     - 55, 57, 18 and 12 minutes
+   * - 5 to 9
+     - guides tiles
+     - 28, 19, 14, 13, 13
+     - 4 to 7 minutes each
+   * - 10
+     - stubborn tiles
+     - 9
+     - 13 minutes
+   * - 11, 12
+     - guides tiles, stubborn tiles
+     - 9, 0
+     - 1.5 minutes
+
+The whole detailed route took 3 hours 2 minutes (19 hours 43 minutes of CPU time). The finish
+stage then wrote ``6_finish``, and a whole sign-off of that layout (``-D final=6_finish``, run
+signoff-top-finish-8c, beside the ECO stage) failed on two items only:
+
+::
+
+    OPEN  electrical   11 of 13 items passed
+        fail slew/func/SS: 3 pins over; worst _27307_/Y 0.3538 ns (at most 0.32), place12886/A 0.3475 ns (at most 0.32)
+    OPEN  slack        29 of 30 items passed
+        fail setup/func/SS: -0.024373 ns (at least 0), u_core_regs.request_addr[0]$_DFFE_PP_/QN to u_core_regs.core_rsp_valid$_SDFF_PP0_/D; 2 of 9062 endpoints miss
+
+The clock checks passed for the first time on the top (clock slew at TT on every register clock
+pin, skew at the port registers), so the pending row on clocks was removed. The ECO stage's
+session read sign-off's worst slack within 1.2 ps at both corners and both checks, as the
+stage requires before it edits::
+
+    eco: slow setup slack -24.37 ps agrees with sign-off's -24.37 ps
+    eco: slow hold slack 17.93 ps agrees with sign-off's 17.93 ps
+    eco: fast setup slack 318.19 ps agrees with sign-off's 317.05 ps
+    eco: fast hold slack 4.89 ps agrees with sign-off's 4.89 ps
+
+It sized two inverters up for slew (``_27307_``, ``_27319_`` to ``INVx4``) and swapped one
+cell's threshold voltage on the setup path, which its session read at +11.8 ps, and routed the
+10 changed nets again.

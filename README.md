@@ -8,25 +8,19 @@ comparator DAC codes and a sign-sign LMS loop adapts the FFE. It is built as 16 
 (`rxeq_tile`, six phases each) in one row and a top level (`rxeq_top`) with the AHB-Lite slave,
 the clock-domain bridge, the engine, the DAC code bank and the decision bus.
 
-![Routed top level: 16 tiles in a row on the south edge, the DAC bank along the south strip, the control logic in the north strip](runs/rxeq_top_routed.png)
+![Routed top level of top-route-8c: 16 tiles in a row on the south edge with their units in colour, the DAC bank along the south strip, the control logic in the north strip; legend of the unit colours below the layout](runs/rxeq_top_routed.png)
 
-**Status: not signed off.** The tile passes (SIGNOFF PASS, run signoff-tile-6 on tile-route-3
-at flow b6c4280; figures equal to signoff-tile-5's). The top's last whole sign-off is still
-signoff-top-2 on top-route-5, which missed setup by 37.8 ps on four access-net return paths
-from tile 0, hold by 9.1 ps on one scan path, slew by 10.7 ps on one pin and clock slew (83 ps
-against 60) on 25 register clock pins. Since then the access net's quarter registers and the
-decision bus's S10 registers are fixed where their stages need them, the middle channel has a
-clock tap of its own and long clock leaves are split or moved (estimated clock-pin slew at TT
-now at most 20.9 ps), a buffer is fixed beside each wrap pin of the end tiles, the global
-router assigns layers by resistance for the most critical nets, and an ECO stage between
-routing and sign-off repairs what is left once its session reads sign-off's own slack. With
-these, the top's global-route stage ends at +12.5 ps setup and +20.1 ps hold with no gcell
-over capacity (top-route-8; the wrap link had read -98.6 ps in top-pinbuf, see
-`runs/closure.rst`). No top of this flow has finished detailed routing yet: top-route-8's
-router spent its later passes on "Rect Only" markers where the clock trunk's wide rule meets
-M4 and M5 and was stopped; the route stage now narrows that rule on M4 and M5, and
-top-route-8b routes the same global routes again. Over both levels the clock met its targets on top-route-5 (insertion 538.7 ps, skew
-75.3 ps at SS). Every miss stands in `signoff/pending` with its figure and cause.
+**Status: not signed off.** The tile passes (SIGNOFF PASS, run signoff-tile-8 on tile-route-3,
+with its power on the top workload's activity at one tile). The top has been routed to GDS by
+the current flow for the first time (top-route-8c: detailed routing converged to no marker in
+12 passes, 3 hours at 8 threads). A whole sign-off of that layout as routed
+(signoff-top-finish-8c) failed only on setup, -24.4 ps on two endpoints of the core register
+block, and on slew, 3 pins up to 353.8 ps against 320 ps; placement, routing, DRC, LVS, the
+grid, IR drop, power, the clock checks, the crossings and every bench, coverage and mutant
+check passed. The ECO stage, whose session reads sign-off's own slack within 1.2 ps, repairs
+those pins and paths on the routed database; its result is the layout under sign-off. See
+`runs/closure.rst` and `runs/README.rst` for the runs, and `signoff/pending` for every open
+item with its figure and cause.
 
 **RTL freeze:** the RTL is frozen at commit 67862a6, the last change under `rtl/` (declared with
 the first whole sign-off run, and coverage has been in CI since). From there on an RTL change
@@ -34,8 +28,10 @@ needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets
 
-Figures from the layouts of tile-route-2 and top-route-5 (flow of commit 2faa80a) and the runs
-named in `runs/README.rst`.
+Figures from the tile of tile-route-3 (run signoff-tile-8) and the top of top-route-8c as routed,
+before its ECO stage (run signoff-top-finish-8c; the top's flow as of commit d4f35df), except where a row
+names top-route-5: the project's own checks of clock insertion, flat timing, channels and scan
+have not yet run on top-route-8c. The runs are listed in `runs/README.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -44,27 +40,27 @@ named in `runs/README.rst`.
 | arithmetic | bit-exact against the reference model | every compared cycle matches in 12 bench runs, on RTL and on both final netlists | signoff `bench`, `gatesim` |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 99.3% | signoff `coverage`, in CI |
 | mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 20 of 20; top 30 of 30, 19 of 20 | signoff `mutants` |
-| `clk_core` setup at SS with OCV and 27 ps uncertainty | 0 ps | tile +7.5 ps; top -37.8 ps (4 endpoints); flat -30.6 ps | signoff-tile-4, signoff-top-2, `make flat-timing` |
-| hold at FF, 8 ps uncertainty | 0 ps | tile +4.5 ps; top -9.1 ps (1 endpoint); flat -9.1 ps | signoff-tile-4, signoff-top-2, `make flat-timing` |
-| shift mode | met | tile met; top met in setup, hold -9.1 ps (the same scan path) | signoff-tile-4, signoff-top-2 |
+| `clk_core` setup at SS with OCV and 27 ps uncertainty | 0 ps | tile +7.5 ps; top -24.4 ps (2 endpoints) before the ECO stage; flat -30.6 ps on top-route-5 | signoff-tile-8, signoff-top-finish-8c, `make flat-timing` |
+| hold at FF, 8 ps uncertainty | 0 ps | tile +4.5 ps; top +4.9 ps; flat -9.1 ps on top-route-5 | signoff-tile-8, signoff-top-finish-8c, `make flat-timing` |
+| shift mode | met | met at both levels | signoff-tile-8, signoff-top-finish-8c |
 | `cmp_therm` input delay | 360 ps | in the SDC | signoff `sdc`, `slack` |
 | `dac_code` output delay | 400 ps | in the SDC | signoff-top-2 `sdc` |
 | decision bus output delay | 450 ps | in the SDC | signoff-top-2 `sdc` |
 | AHB-Lite in and out | 1.35 ns | in the SDC | signoff-top-2 `sdc` |
 | clock insertion, pin to any flop | at most 600 ps | 538.7 ps at SS, 373.2 ps at FF (tiles alone 198 ps mean) | `make flat-clocks` on top-route-5 |
-| `clk_core` skew | 100 ps | 75.3 ps at SS, 57.1 ps at FF (inside one tile 21.8 ps) | `make flat-clocks` on top-route-5 |
-| clock slew at TT | 60 ps | tile met; top 83.0 ps on 25 of 3,243 pins | signoff-tile-4, signoff-top-2 `clocks` |
-| SLVT share | at most 28% of cells | tile 7.0%, top 0.8%, whole 6.7% | `make targets` |
+| `clk_core` skew | 100 ps | 75.3 ps at SS, 57.1 ps at FF (inside one tile 21.8 ps) on top-route-5; top's own registers 95.8 ps, port registers 50.8 ps | `make flat-clocks`, signoff-top-finish-8c `clocks` |
+| clock slew at TT | 60 ps | tile met; top at most 28.2 ps | signoff-tile-8, signoff-top-finish-8c `clocks` |
+| SLVT share | at most 28% of cells | tile 7.0%, top 0.8%, whole 6.7% | `make targets` on top-route-5 |
 | tile utilization | 58% | 58.7% (3,755.5 um2 of cells in a 6,402.3 um2 core) | `make targets` on tile-route-2 |
 | channels between tiles | at most 10 um | 7.992 um | `make targets` on top-route-5 |
-| static IR drop | 3% (1% tile, 2% top) | tile 0.19%, top 0.74% (tiles 0.65% at their centres) | signoff-tile-4, signoff-top-2 |
+| static IR drop | 3% (1% tile, 2% top) | tile 0.18%, top 0.71% | signoff-tile-8, signoff-top-finish-8c |
 | register file increment and read paths | met with no exception, slack per corner reported | worst setup +136.1 ps (SS), worst hold +31.3 ps (FF) | `make targets` |
-| scan | full scan, every chain shifts | 2 tile chains, 35 top chains, all shift on the final netlists | `make scan-shift` |
-| power | sustained workload | tile 13.7 mW (its `basic` run), top 231.9 mW (tiles 219.3 mW, top cells 12.7 mW) at TT | signoff `power` |
-| DRC and LVS | no class of error beyond a stock block's | tile clean; top passes (no M6.W.2 marker left); LVS traced clean on both | signoff `drc`, `lvs` |
+| scan | full scan, every chain shifts | 2 tile chains, 35 top chains, all shift on the final netlists | `make scan-shift` on top-route-5 |
+| power | sustained workload | tile 7.59 mW, top 133.8 mW (tiles 121.5 mW, top cells 12.3 mW) at TT, by unit in `runs/power.rst` | signoff-tile-8, signoff-top-finish-8c `power` |
+| DRC and LVS | no class of error beyond a stock block's | clean at both levels; LVS traced clean on both | signoff-tile-8, signoff-top-finish-8c `drc`, `lvs` |
 | tile size | about 26,000 cells | 26,726 synthesized, 30,258 placed | tile-route-2 |
-| top size | about 14,000 cells | 16,872 synthesized, 24,806 placed; 508,934 cells in all | top-route-5 |
-| outline | 8:1, tiles in one row on the south edge, at most 145,800 um2 | 1,071.36 x 133.92 um (143,476 um2), tile 57.672 x 114.210 um | top-route-5 |
+| top size | about 14,000 cells | 16,873 synthesized, 24,993 placed; 412,964 cells in all | signoff-top-finish-8c |
+| outline | 8:1, tiles in one row on the south edge, at most 145,800 um2 | 1,071.36 x 133.92 um (143,476 um2), tile 57.672 x 114.210 um | top-route-8c |
 
 Each open item is listed in `signoff/pending`. The runs are recorded in `runs/`. One top
 mutant survives: it sits behind a 16-bit visit count that no bench run can fill within the
