@@ -17,8 +17,12 @@ the current flow for the first time (top-route-8c: detailed routing converged to
 (signoff-top-finish-8c) failed only on setup, -24.4 ps on two endpoints of the core register
 block, and on slew, 3 pins up to 353.8 ps against 320 ps; placement, routing, DRC, LVS, the
 grid, IR drop, power, the clock checks, the crossings and every bench, coverage and mutant
-check passed. The ECO stage, whose session reads sign-off's own slack within 1.2 ps, repairs
-those pins and paths on the routed database; its result is the layout under sign-off. See
+check passed. On the same layout, flat timing agrees with the two levels' sign-off (the same
+-24.4 ps path), the clock's insertion is at most 520.9 ps at SS, and its skew over all 34,437
+`clk_core` registers is 102.9 ps at SS against 100, because the wrap link's 40 registers sit
+54 ps after the mean. The ECO stage, whose session reads sign-off's own slack within 1.2 ps,
+repairs the slew pins and the setup paths on the routed database, and its result is the layout
+under sign-off; its detailed route was still running when these figures were recorded. See
 `runs/closure.rst` and `runs/README.rst` for the runs, and `signoff/pending` for every open
 item with its figure and cause.
 
@@ -29,9 +33,8 @@ needs a reason from a report, a review or a failing test, named in its commit.
 ## Targets
 
 Figures from the tile of tile-route-3 (run signoff-tile-8) and the top of top-route-8c as routed,
-before its ECO stage (run signoff-top-finish-8c; the top's flow as of commit d4f35df), except where a row
-names top-route-5: the project's own checks of clock insertion, flat timing, channels and scan
-have not yet run on top-route-8c. The runs are listed in `runs/README.rst`.
+before its ECO stage (run signoff-top-finish-8c and the project's checks on the same layout;
+the top's flow as of commit d4f35df). The runs are listed in `runs/README.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -40,22 +43,22 @@ have not yet run on top-route-8c. The runs are listed in `runs/README.rst`.
 | arithmetic | bit-exact against the reference model | every compared cycle matches in 12 bench runs, on RTL and on both final netlists | signoff `bench`, `gatesim` |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 99.3% | signoff `coverage`, in CI |
 | mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 20 of 20; top 30 of 30, 19 of 20 | signoff `mutants` |
-| `clk_core` setup at SS with OCV and 27 ps uncertainty | 0 ps | tile +7.5 ps; top -24.4 ps (2 endpoints) before the ECO stage; flat -30.6 ps on top-route-5 | signoff-tile-8, signoff-top-finish-8c, `make flat-timing` |
-| hold at FF, 8 ps uncertainty | 0 ps | tile +4.5 ps; top +4.9 ps; flat -9.1 ps on top-route-5 | signoff-tile-8, signoff-top-finish-8c, `make flat-timing` |
+| `clk_core` setup at SS with OCV and 27 ps uncertainty | 0 ps | tile +7.5 ps; top -24.4 ps (2 endpoints) before the ECO stage; flat -24.4 ps, the same path | signoff-tile-8, signoff-top-finish-8c, `make flat-timing` |
+| hold at FF, 8 ps uncertainty | 0 ps | tile +4.5 ps; top +4.9 ps; flat +6.6 ps | signoff-tile-8, signoff-top-finish-8c, `make flat-timing` |
 | shift mode | met | met at both levels | signoff-tile-8, signoff-top-finish-8c |
 | `cmp_therm` input delay | 360 ps | in the SDC | signoff `sdc`, `slack` |
 | `dac_code` output delay | 400 ps | in the SDC | signoff-top-2 `sdc` |
 | decision bus output delay | 450 ps | in the SDC | signoff-top-2 `sdc` |
 | AHB-Lite in and out | 1.35 ns | in the SDC | signoff-top-2 `sdc` |
-| clock insertion, pin to any flop | at most 600 ps | 538.7 ps at SS, 373.2 ps at FF (tiles alone 198 ps mean) | `make flat-clocks` on top-route-5 |
-| `clk_core` skew | 100 ps | 75.3 ps at SS, 57.1 ps at FF (inside one tile 21.8 ps) on top-route-5; top's own registers 95.8 ps, port registers 50.8 ps | `make flat-clocks`, signoff-top-finish-8c `clocks` |
+| clock insertion, pin to any flop | at most 600 ps | 520.9 ps at SS, 315.5 ps at FF | `make flat-clocks` |
+| `clk_core` skew | 100 ps | 102.9 ps at SS (the wrap link's registers at 520.9 ps against a mean of 466.4 ps), 45.3 ps at FF; inside one tile 21.8 ps; port registers 50.8 ps | `make flat-clocks`, signoff-top-finish-8c `clocks` |
 | clock slew at TT | 60 ps | tile met; top at most 28.2 ps | signoff-tile-8, signoff-top-finish-8c `clocks` |
-| SLVT share | at most 28% of cells | tile 7.0%, top 0.8%, whole 6.7% | `make targets` on top-route-5 |
-| tile utilization | 58% | 58.7% (3,755.5 um2 of cells in a 6,402.3 um2 core) | `make targets` on tile-route-2 |
-| channels between tiles | at most 10 um | 7.992 um | `make targets` on top-route-5 |
+| SLVT share | at most 28% of cells | tile 7.0%, top 0.4%, whole 6.7% | `make targets` |
+| tile utilization | 58% | 58.7% (3,755.5 um2 of cells in a 6,402.3 um2 core) | `make targets` |
+| channels between tiles | at most 10 um | 7.992 um | `make targets` |
 | static IR drop | 3% (1% tile, 2% top) | tile 0.18%, top 0.71% | signoff-tile-8, signoff-top-finish-8c |
 | register file increment and read paths | met with no exception, slack per corner reported | worst setup +136.1 ps (SS), worst hold +31.3 ps (FF) | `make targets` |
-| scan | full scan, every chain shifts | 2 tile chains, 35 top chains, all shift on the final netlists | `make scan-shift` on top-route-5 |
+| scan | full scan, every chain shifts | 2 tile chains, 35 top chains, all shift on the routed netlists | `make scan-shift` |
 | power | sustained workload | tile 7.59 mW, top 133.8 mW (tiles 121.5 mW, top cells 12.3 mW) at TT, by unit in `runs/power.rst` | signoff-tile-8, signoff-top-finish-8c `power` |
 | DRC and LVS | no class of error beyond a stock block's | clean at both levels; LVS traced clean on both | signoff-tile-8, signoff-top-finish-8c `drc`, `lvs` |
 | tile size | about 26,000 cells | 26,726 synthesized, 30,258 placed | tile-route-2 |
