@@ -728,3 +728,27 @@ stage requires before it edits::
 It sized two inverters up for slew (``_27307_``, ``_27319_`` to ``INVx4``) and swapped one
 cell's threshold voltage on the setup path, which its session read at +11.8 ps, and routed the
 10 changed nets again.
+
+The project's own checks ran on the same layout before the ECO stage. Flat timing agrees with
+the two levels' sign-off: the same -24.4 ps core-register path in setup, and within 2.1 ps in
+hold at FF. Targets and scan shift pass (``runs/targets.txt``, ``runs/scan_shift.txt``). The
+clock reaches every ``clk_core`` register within 520.9 ps at SS, but its skew is 102.9 ps
+against 100 (``runs/flat_timing.txt``)::
+
+    corner registers     min    mean insertion    skew
+    SS         34437   418.0   466.4     520.9   102.9
+    FF         34437   270.2   303.8     315.5    45.3
+    u_wrap_link          40    520.3   520.6   520.9     0.7    299.6   300.1   300.4     0.8
+
+The latest registers are the wrap link's 40, whose tap in the middle channel (``clk_strip_16``)
+sits beside the clock pin. To give it the far taps' arrival, ``clock_balance.tcl`` put a chain
+of 20 ``BUFx4f`` in front of it (``clock balance 1: clk_strip_16  20 buffers`` in the tree's
+log). A chain of cells slows more at SS than the trunk's wire-heavy path to the far taps, so
+the wrap link lands at the mean at FF (300.1 ps against 303.8 ps) and 54 ps after it at SS.
+The fix is to feed that tap from a point of the trunk with matching delay rather than from the
+root; it needs a new tree and route.
+
+The ECO stage's own detailed route took a full first pass over the die (47 minutes, 394
+markers after it) and a second pass of about the same length, so a round on the top costs
+about as much as the route stage's first two passes; it was still running when this was
+recorded.
