@@ -706,7 +706,9 @@ stubborn tiles, which cleared the last markers:
 
 The whole detailed route took 3 hours 2 minutes (19 hours 43 minutes of CPU time). The finish
 stage then wrote ``6_finish``, and a whole sign-off of that layout (``-D final=6_finish``, run
-signoff-top-finish-8c, beside the ECO stage) failed on two items only:
+signoff-top-finish-8c, beside the ECO stage) failed on two items of the design, besides
+``record`` (its figures against those recorded from top-route-5) and a pending row on clocks
+that no longer applied:
 
 ::
 

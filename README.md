@@ -15,7 +15,9 @@ with its power on the top workload's activity at one tile). The top has been rou
 the current flow for the first time (top-route-8c: detailed routing converged to no marker in
 12 passes, 3 hours at 8 threads). A whole sign-off of that layout as routed
 (signoff-top-finish-8c) failed only on setup, -24.4 ps on two endpoints of the core register
-block, and on slew, 3 pins up to 353.8 ps against 320 ps; placement, routing, DRC, LVS, the
+block, and on slew, 3 pins up to 353.8 ps against 320 ps (besides the check of its figures
+against those recorded from top-route-5, and a pending row on clocks that no longer applied and
+was removed); placement, routing, DRC, LVS, the
 grid, IR drop, power, the clock checks, the crossings and every bench, coverage and mutant
 check passed. On the same layout, flat timing agrees with the two levels' sign-off (the same
 -24.4 ps path), the clock's insertion is at most 520.9 ps at SS, and its skew over all 34,437
