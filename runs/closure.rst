@@ -751,6 +751,7 @@ The fix is to feed that tap from a point of the trunk with matching delay rather
 root; it needs a new tree and route.
 
 The ECO stage's own detailed route took a full first pass over the die (47 minutes, 394
-markers after it) and a second pass of about the same length, so a round on the top costs
-about as much as the route stage's first two passes; it was still running when this was
-recorded.
+markers after it) and a second pass of about the same length (254 markers after it), and its
+third pass was at 251 markers when this was recorded, so a round on the top costs at least as
+much as the route stage's first two passes, and its markers fall slowly. Where those markers
+lie, and why ten rerouted nets leave hundreds, was not read before this record.
