@@ -751,7 +751,7 @@ The fix is to feed that tap from a point of the trunk with matching delay rather
 root; it needs a new tree and route.
 
 The ECO stage's own detailed route took a full first pass over the die (47 minutes, 394
-markers after it) and a second pass of about the same length (254 markers after it), . In its
+markers after it) and a second pass of about the same length (254 markers after it). In its
 third pass, at 251 markers, the router stopped with ``DRT-1231`` (no access point on
 ``u_dac_bank.dac_code[184]$_SDFFE_PP0P_/SI``), and the stage removed that net's wires and
 started the router again from its first pass, as it is written to do. A round on the top
