@@ -182,7 +182,7 @@ rxeq_tile.grt.inputs = $(rxeq_tile.read) flow/rxeq_tile/route.mk
 rxeq_tile.route.inputs = $(rxeq_tile.read) flow/rxeq_tile/route.mk
 rxeq_tile.finish.inputs = $(rxeq_tile.read) flow/rxeq_tile/route.mk
 rxeq_tile.eco.inputs = $(rxeq_tile.read) flow/rxeq_tile/route.mk constraints/rxeq_tile.sdc signoff/rxeq_tile.toml \
-	flow/scripts/eco.tcl flow/scripts/eco_swap.tcl flow/scripts/delay_cells.tcl flow/scripts/signoff_slack.py
+	flow/scripts/eco.tcl flow/scripts/delay_cells.tcl flow/scripts/signoff_slack.py
 
 rxeq_top.read = flow/rxeq_top/config.mk flow/rxeq_top/setRC.tcl $(TILE_ABSTRACT)/rxeq_tile.lef \
 	$(TILE_ABSTRACT)/rxeq_tile_slow.lib $(TILE_ABSTRACT)/rxeq_tile_fast.lib

@@ -152,18 +152,16 @@ foreach net [$block getNets] {
     set pins_before([$net getName]) [lsort [lmap pin [$net getITerms] { $pin getName }]]
 }
 
-# Metal-free round (ECO_METAL_FREE): threshold-voltage swaps only, so that
-# no wire moves and the router does not run (eco_swap.tcl). The top takes
+# Metal-free round (ECO_METAL_FREE): cell changes that keep every wire, so
+# that the router does not run (eco_swap.tcl, the only script that reads
+# its settings). The top takes
 # it: there the router's first pass covers the whole die however few nets
 # changed (47 minutes), and one such round did not converge.
 if {[env_or ECO_METAL_FREE 0]} {
     source $::env(FLOW_SCRIPTS)/eco_swap.tcl
     set_dont_use $::env(DONT_USE_CELLS)
-    set hold_margin [env_or ECO_HOLD_MARGIN 3]
-    set changed [eco_swap::repair_taps [env_or ECO_TAP_TOLERANCE 20] $hold_margin]
-    incr changed [eco_swap::repair_slew $hold_margin]
-    incr changed [eco_swap::repair_setup [env_or ECO_SETUP_MARGIN 3] $hold_margin]
-    puts "eco: $changed threshold-voltage swaps, no wire changed"
+    set changed [eco_swap::repair_all]
+    puts "eco: $changed metal-free cell changes, no wire changed"
     if {!$changed} {
         puts "eco: no cell or net changed, the routed layout stands"
         exit

@@ -352,3 +352,21 @@ proc eco_swap::repair_taps {tolerance hold_margin} {
     }
     return $count
 }
+
+# The round as eco.tcl runs it: clock taps, slew, then setup. Its settings
+# (ECO_HOLD_MARGIN, ECO_TAP_TOLERANCE, ECO_SETUP_MARGIN, in ps) are read
+# here, so that only this file carries the metal-free round.
+proc eco_swap::repair_all {} {
+    set hold_margin [setting ECO_HOLD_MARGIN 3]
+    set count [repair_taps [setting ECO_TAP_TOLERANCE 20] $hold_margin]
+    incr count [repair_slew $hold_margin]
+    incr count [repair_setup [setting ECO_SETUP_MARGIN 3] $hold_margin]
+    return $count
+}
+
+proc eco_swap::setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
