@@ -354,14 +354,22 @@ handoff-check:
 # Both levels from a clean checkout to GDS, sign-off of each, then the
 # project's own checks. Every step runs, and the target fails if any failed.
 .PHONY: signoff
+# The two levels' sign-off runs are independent and run side by side (4 and 8 threads).
 signoff: tile-abstract top-eco
 	status=0; \
-	signoff run signoff/rxeq_tile.toml -j 4 --out build/signoff/rxeq_tile || status=1; \
+	signoff run signoff/rxeq_tile.toml -j 4 --out build/signoff/rxeq_tile > build/signoff_rxeq_tile.log 2>&1 & tile=$$!; \
 	signoff run signoff/rxeq_top.toml -j 8 --out build/signoff/rxeq_top || status=1; \
+	wait $$tile || status=1; cat build/signoff_rxeq_tile.log; \
 	for check in scan-shift flat-timing flat-clocks targets four-state; do \
 		$(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
+
+# The top's ECO drive-up in place (eco_swap.tcl) tried on the routed tile: resizes in a scratch
+# copy, their refusals, and sign-off's drc and lvs on the result
+.PHONY: eco-resize-trial
+eco-resize-trial:
+	bash tests/eco_resize/run.sh build/eco_resize_trial $(SEED)
 
 # checks of the placed design against the floorplan and scan targets
 flow-check:

@@ -1,4 +1,6 @@
-# Metal-free ECO moves: threshold-voltage swaps on a routed database
+# Metal-free ECO moves on a routed database: threshold-voltage swaps, and a
+# larger drive in place where the pins and fill around a cell allow it (see
+# "Drive-up in place" below)
 #
 # ASAP7 draws each cell in three threshold-voltage flavours (_R, _L, _SL)
 # with the same outline and the same pin shapes, so a swap between them
@@ -353,13 +355,15 @@ proc eco_swap::repair_taps {tolerance hold_margin} {
     return $count
 }
 
-# The round as eco.tcl runs it: clock taps, slew, then setup. Its settings
+# The round as eco.tcl runs it: clock taps, slew by flavour, slew by a
+# larger drive in place, then setup. Its settings
 # (ECO_HOLD_MARGIN, ECO_TAP_TOLERANCE, ECO_SETUP_MARGIN, in ps) are read
 # here, so that only this file carries the metal-free round.
 proc eco_swap::repair_all {} {
     set hold_margin [setting ECO_HOLD_MARGIN 3]
     set count [repair_taps [setting ECO_TAP_TOLERANCE 20] $hold_margin]
     incr count [repair_slew $hold_margin]
+    incr count [repair_slew_resize $hold_margin]
     incr count [repair_setup [setting ECO_SETUP_MARGIN 3] $hold_margin]
     return $count
 }
@@ -369,4 +373,411 @@ proc eco_swap::setting {name default} {
         return $::env($name)
     }
     return $default
+}
+
+# ---------------------------------------------------------------------------
+# Drive-up in place, for a slew pin that a flavour swap cannot mend
+#
+# A larger drive of the same function is wider than the cell it replaces.
+# ASAP7 draws the next sizes of a buffer or inverter with the input pin
+# unchanged and the output pin stretched into the added sites (BUFx3 to
+# BUFx4: the output's two rails run 0.051 um further, its spine moves with
+# the cell's right edge). The larger cell then takes the sites of the fill
+# cells beside it, and keeps every wire, where
+#  - the added sites hold only fill cells (no logic cell moves), and
+#  - each M1 shape and via landing of the cell's own nets that touched one
+#    of its pins lies on the same pin of the larger cell, and
+#  - no M1 shape of any other net, and none of the cell's own nets off its
+#    pins, comes within the M1 keep-out of a shape of the larger cell that
+#    the smaller one did not have.
+# The fill cells' sites that the larger cell does not take get one-site
+# fill cells again. Coordinates are in database units.
+
+namespace eval eco_swap {
+    variable resizes {}
+}
+
+# Rectangles as {xmin ymin xmax ymax}
+proc eco_swap::rect_of {box} {
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc eco_swap::overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# The gap between two rectangles (0 where they touch or overlap)
+proc eco_swap::gap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    set dx [expr {max(0, max($bx0 - $ax1, $ax0 - $bx1))}]
+    set dy [expr {max(0, max($by0 - $ay1, $ay0 - $by1))}]
+    return [expr {hypot($dx, $dy)}]
+}
+
+proc eco_swap::intersection {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [list [expr {max($ax0, $bx0)}] [expr {max($ay0, $by0)}] [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}]]
+}
+
+# Whether a rectangle lies inside the union of a list of rectangles: every
+# cell of the grid that their edges draw over it is inside one of them
+proc eco_swap::covered {rect rects} {
+    lassign $rect x0 y0 x1 y1
+    set xs [list $x0 $x1]
+    set ys [list $y0 $y1]
+    foreach r $rects {
+        lassign $r rx0 ry0 rx1 ry1
+        foreach x [list $rx0 $rx1] { if {$x > $x0 && $x < $x1} { lappend xs $x } }
+        foreach y [list $ry0 $ry1] { if {$y > $y0 && $y < $y1} { lappend ys $y } }
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    for {set i 0} {$i + 1 < [llength $xs]} {incr i} {
+        set cx [expr {([lindex $xs $i] + [lindex $xs $i+1]) / 2.0}]
+        for {set j 0} {$j + 1 < [llength $ys]} {incr j} {
+            set cy [expr {([lindex $ys $j] + [lindex $ys $j+1]) / 2.0}]
+            set inside 0
+            foreach r $rects {
+                lassign $r rx0 ry0 rx1 ry1
+                if {$cx > $rx0 && $cx < $rx1 && $cy > $ry0 && $cy < $ry1} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# A master's M1 shapes placed with a given lower-left corner and
+# orientation, as a dict: pin name (or "obs") -> rectangles
+proc eco_swap::placed_shapes {master x y orient} {
+    set w [$master getWidth]
+    set h [$master getHeight]
+    set place {{x0 y0 x1 y1} {
+        upvar x x y y w w h h orient orient
+        switch $orient {
+            R0   { return [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]] }
+            MX   { return [list [expr {$x + $x0}] [expr {$y + $h - $y1}] [expr {$x + $x1}] [expr {$y + $h - $y0}]] }
+            MY   { return [list [expr {$x + $w - $x1}] [expr {$y + $y0}] [expr {$x + $w - $x0}] [expr {$y + $y1}]] }
+            R180 { return [list [expr {$x + $w - $x1}] [expr {$y + $h - $y1}] [expr {$x + $w - $x0}] [expr {$y + $h - $y0}]] }
+            default { error "eco resize: orientation $orient" }
+        }
+    }}
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M1"} continue
+                dict lappend shapes [$mterm getName] [::apply $place {*}[rect_of $box]]
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne "M1"} continue
+        dict lappend shapes obs [::apply $place {*}[rect_of $box]]
+    }
+    return $shapes
+}
+
+# The M1 rectangles of a net's routed wire (segments and the M1 boxes of
+# its vias)
+proc eco_swap::net_m1 {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set rects {}
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set pshape [odb::dbWirePathShape]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $pshape]} {
+            set shape [$pshape cget -shape]
+            if {[$shape isVia]} {
+                # the via's own boxes, moved from its bounding box to the shape's
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set frame [$via getBBox]
+                set dx [expr {[$shape xMin] - [$frame xMin]}]
+                set dy [expr {[$shape yMin] - [$frame yMin]}]
+                foreach box [$via getBoxes] {
+                    set layer [$box getTechLayer]
+                    if {$layer ne "NULL" && [$layer getName] eq "M1"} {
+                        lappend rects [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                            [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+                    }
+                }
+            } elseif {[[$shape getTechLayer] getName] eq "M1"} {
+                lappend rects [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return $rects
+}
+
+proc eco_swap::is_fill {inst} {
+    return [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]
+}
+
+# The placement of a larger master for an instance, or an empty string with
+# the reason in the variable named by why: {x y removed refill} with the
+# fill instances to remove and the one-site fill cells to place again as
+# {master x}
+proc eco_swap::resize_plan {inst master whyvar} {
+    upvar $whyvar why
+    set block [ord::get_db_block]
+    set old [$inst getMaster]
+    lassign [rect_of [$inst getBBox]] x0 y0 x1 y1
+    set orient [$inst getOrient]
+    set grow [expr {[$master getWidth] - [$old getWidth]}]
+    if {$grow <= 0 || [$master getHeight] != [$old getHeight]} {
+        set why "not a wider cell of the same height"
+        return ""
+    }
+    # The pins stay where they are: in R0 and MX the cell grows to the right
+    if {$orient in {R0 MX}} {
+        set nx $x0
+        set added [list $x1 $y0 [expr {$x1 + $grow}] $y1]
+    } else {
+        set nx [expr {$x0 - $grow}]
+        set added [list $nx $y0 $x0 $y1]
+    }
+    # the added sites: fill cells only, and covered by them
+    set removed {}
+    set fill_rects {}
+    set near {}
+    set reach [expr {[[[ord::get_db] getTech] getDbUnitsPerMicron]}]
+    set probe [list [expr {[lindex $added 0] - 2 * $reach}] [expr {$y0 - $reach}] [expr {[lindex $added 2] + 2 * $reach}] [expr {$y1 + $reach}]]
+    foreach other [$block getInsts] {
+        set box [rect_of [$other getBBox]]
+        if {![overlaps $box $probe] || $other eq $inst} continue
+        lappend near $other
+        if {![overlaps $box $added]} continue
+        if {![is_fill $other]} {
+            set why "[$other getName] ([[$other getMaster] getName]) sits in the added sites"
+            return ""
+        }
+        lappend removed $other
+        lappend fill_rects $box
+    }
+    if {![covered $added $fill_rects]} {
+        set why "the added sites are not all fill"
+        return ""
+    }
+    # one-site fill cells again where the removed fill reaches past the cell
+    set site [[$old getSite] getWidth]
+    set refill {}
+    foreach fill $removed {
+        lassign [rect_of [$fill getBBox]] fx0 - fx1 -
+        set vt [regsub {^.*_ASAP7_75t_} [[$fill getMaster] getName] {}]
+        for {set x $fx0} {$x + $site <= $fx1} {incr x $site} {
+            if {$x >= [lindex $added 0] && $x + $site <= [lindex $added 2]} continue
+            lappend refill [list FILLERxp5_ASAP7_75t_$vt $x]
+        }
+    }
+    # pins and shapes
+    set old_shapes [placed_shapes $old $x0 $y0 $orient]
+    set new_shapes [placed_shapes $master $nx $y0 $orient]
+    set old_all [concat {*}[dict values $old_shapes]]
+    # The supply rails run along the whole row, where the fill cells drew
+    # them before, so only signal pins and obstructions count as new.
+    set fresh {}
+    dict for {name rects} $new_shapes {
+        set mterm [$master findMTerm $name]
+        if {$mterm ne "NULL" && [$mterm getSigType] in {POWER GROUND}} continue
+        foreach r $rects {
+            if {$r ni $old_all} {
+                lappend fresh $name $r
+            }
+        }
+    }
+    # twice M1's spacing
+    set keepout [expr {2 * 0.018 * [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
+    set own_nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set pin [[$iterm getMTerm] getName]
+        dict set own_nets [$net getName] $pin
+        set old_pin [expr {[dict exists $old_shapes $pin] ? [dict get $old_shapes $pin] : {}}]
+        set new_pin [expr {[dict exists $new_shapes $pin] ? [dict get $new_shapes $pin] : {}}]
+        foreach r [net_m1 $net] {
+            set on_pin 0
+            foreach p $old_pin {
+                if {[overlaps $r $p] || [gap $r $p] == 0} {
+                    set on_pin 1
+                    if {[overlaps $r $p] && ![covered [intersection $r $p] $new_pin]} {
+                        set why "a wire of $pin at {$r} leaves the larger cell's pin"
+                        return ""
+                    }
+                }
+            }
+            foreach {name f} $fresh {
+                if {$on_pin && $name eq $pin} continue
+                if {[gap $r $f] < $keepout} {
+                    set why "a wire of $pin at {$r} comes within $keepout of the larger cell's $name at {$f}"
+                    return ""
+                }
+            }
+        }
+    }
+    # every other net with a pin nearby
+    set seen $own_nets
+    foreach other $near {
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach r [net_m1 $net] {
+                foreach {name f} $fresh {
+                    if {[gap $r $f] < $keepout} {
+                        set why "net [$net getName] at {$r} comes within $keepout of the larger cell's $name"
+                        return ""
+                    }
+                }
+            }
+        }
+    }
+    return [list $nx $y0 $removed $refill]
+}
+
+# Applies a plan: the fill goes, the cell takes the larger master in the
+# timer and in the database at its new corner, and one-site fill cells
+# take the rest.
+proc eco_swap::resize_apply {inst master plan} {
+    variable resizes
+    lassign $plan nx ny removed refill
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set orient [$inst getOrient]
+    set made {}
+    set removed_names {}
+    foreach fill $removed {
+        lappend removed_names [list [$fill getName] [[$fill getMaster] getName] [rect_of [$fill getBBox]] [$fill getOrient]]
+        odb::dbInst_destroy $fill
+    }
+    set from [[$inst getMaster] getName]
+    set from_box [rect_of [$inst getBBox]]
+    replace_cell [get_cells [$inst getName]] [$master getName]
+    $inst setOrient $orient
+    $inst setLocation $nx $ny
+    $inst setPlacementStatus FIRM
+    set index 0
+    foreach fill $refill {
+        lassign $fill cell x
+        set name "eco_fill_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_[incr index]"
+        set new [odb::dbInst_create $block [$db findMaster $cell] $name]
+        $new setOrient $orient
+        $new setLocation $x $ny
+        $new setPlacementStatus FIRM
+        lappend made $name
+    }
+    lappend resizes [list [$inst getName] $from [$master getName] $from_box $removed_names $made]
+    return $from
+}
+
+# Undoes resize_apply (the last entry of resizes)
+proc eco_swap::resize_undo {} {
+    variable resizes
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    lassign [lindex $resizes end] name from to box removed made
+    set resizes [lrange $resizes 0 end-1]
+    foreach fill $made {
+        odb::dbInst_destroy [$block findInst $fill]
+    }
+    set inst [$block findInst $name]
+    set orient [$inst getOrient]
+    replace_cell [get_cells $name] $from
+    $inst setOrient $orient
+    $inst setLocation [lindex $box 0] [lindex $box 1]
+    $inst setPlacementStatus FIRM
+    foreach fill $removed {
+        lassign $fill fname cell fbox forient
+        set new [odb::dbInst_create $block [$db findMaster $cell] $fname]
+        $new setOrient $forient
+        $new setLocation [lindex $fbox 0] [lindex $fbox 1]
+        $new setPlacementStatus FIRM
+    }
+}
+
+# The larger drives of an instance's function and flavour, smallest first,
+# outside the don't-use list and with a Liberty view
+proc eco_swap::larger_drives {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^([A-Z]+[0-9]*)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> function drive suffix flavour]} {
+        return {}
+    }
+    set found {}
+    foreach lib_cell [get_lib_cells -quiet */${function}x*_ASAP7_75t_$flavour] {
+        set candidate [get_name $lib_cell]
+        if {![regexp "^${function}x(\\d+)f?_ASAP7_75t_$flavour\$" $candidate -> size] || $size <= $drive} continue
+        set barred 0
+        foreach pattern $::env(DONT_USE_CELLS) {
+            if {[string match $pattern $candidate]} {
+                set barred 1
+            }
+        }
+        set master [[ord::get_db] findMaster $candidate]
+        if {$barred || $master eq "NULL"} continue
+        lappend found [list $size [$master getWidth] $candidate]
+    }
+    return [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $found]] {lindex $entry 2}]
+}
+
+# Slew pins still over after the flavour swaps: the driver takes the
+# smallest larger drive that fits in place and meets the pin's limit, with
+# the slack limits of the round held and no new slew pin.
+proc eco_swap::repair_slew_resize {hold_margin {max_tries 4}} {
+    set count 0
+    dict for {name slack} [slew_violators] {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} continue
+        set inst [driver_of $pin]
+        if {$inst eq ""} continue
+        set limits [limits $hold_margin]
+        set before_count [dict size [slew_violators]]
+        set tries 0
+        set done 0
+        foreach cell [larger_drives $inst] {
+            if {[incr tries] > $max_tries} break
+            set master [[ord::get_db] findMaster $cell]
+            set plan [resize_plan $inst $master why]
+            if {$plan eq ""} {
+                puts "eco resize: [$inst getName] to $cell does not fit in place: $why"
+                continue
+            }
+            set from [resize_apply $inst $master $plan]
+            set now [slew_violators]
+            set after [expr {[dict exists $now $name] ? [dict get $now $name] : 0.0}]
+            if {$after < 0 || [dict size $now] >= $before_count || ![within $limits]} {
+                puts [format "eco resize: %s to %s leaves %s %.2f ps over (%d slew pins), not kept" \
+                    [$inst getName] $cell $name [expr {-$after}] [dict size $now]]
+                resize_undo
+                continue
+            }
+            record $inst $from $cell [format "slew at %s, %.2f ps over -> met (%.2f ps), resized in place" \
+                $name [expr {-$slack}] $after]
+            incr count
+            set done 1
+            break
+        }
+        if {!$done} {
+            puts [format "eco resize: slew at %s still %.2f ps over its limit" $name [expr {-$slack}]]
+        }
+    }
+    return $count
 }
