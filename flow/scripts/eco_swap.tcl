@@ -386,7 +386,8 @@ proc eco_swap::setting {name default} {
 # cells beside it, and keeps every wire, where
 #  - the added sites hold only fill cells (no logic cell moves), and
 #  - each M1 shape and via landing of the cell's own nets that touched one
-#    of its pins lies on the same pin of the larger cell, and
+#    of its pins keeps at least a third of its M1 on the same pin of the
+#    larger cell, and
 #  - no M1 shape of any other net, and none of the cell's own nets off its
 #    pins, comes within the M1 keep-out of a shape of the larger cell that
 #    the smaller one did not have.
@@ -454,6 +455,41 @@ proc eco_swap::covered {rect rects} {
         }
     }
     return 1
+}
+
+proc eco_swap::area {rect} {
+    lassign $rect x0 y0 x1 y1
+    return [expr {double($x1 - $x0) * ($y1 - $y0)}]
+}
+
+# The area of a rectangle that the union of a list of rectangles covers, on
+# the grid that their edges draw
+proc eco_swap::covered_area {rect rects} {
+    lassign $rect x0 y0 x1 y1
+    set xs [list $x0 $x1]
+    set ys [list $y0 $y1]
+    foreach r $rects {
+        lassign $r rx0 ry0 rx1 ry1
+        foreach x [list $rx0 $rx1] { if {$x > $x0 && $x < $x1} { lappend xs $x } }
+        foreach y [list $ry0 $ry1] { if {$y > $y0 && $y < $y1} { lappend ys $y } }
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    set total 0.0
+    for {set i 0} {$i + 1 < [llength $xs]} {incr i} {
+        set cx [expr {([lindex $xs $i] + [lindex $xs $i+1]) / 2.0}]
+        for {set j 0} {$j + 1 < [llength $ys]} {incr j} {
+            set cy [expr {([lindex $ys $j] + [lindex $ys $j+1]) / 2.0}]
+            foreach r $rects {
+                lassign $r rx0 ry0 rx1 ry1
+                if {$cx > $rx0 && $cx < $rx1 && $cy > $ry0 && $cy < $ry1} {
+                    set total [expr {$total + double([lindex $xs $i+1] - [lindex $xs $i]) * ([lindex $ys $j+1] - [lindex $ys $j])}]
+                    break
+                }
+            }
+        }
+    }
+    return $total
 }
 
 # A master's M1 shapes placed with a given lower-left corner and
@@ -618,11 +654,14 @@ proc eco_swap::resize_plan {inst master whyvar} {
             foreach p $old_pin {
                 if {[overlaps $r $p] || [gap $r $p] == 0} {
                     set on_pin 1
-                    if {[overlaps $r $p] && ![covered [intersection $r $p] $new_pin]} {
-                        set why "a wire of $pin at {$r} leaves the larger cell's pin"
-                        return ""
-                    }
                 }
+            }
+            # A landing on the pin stays on it: at least a third of its M1 on
+            # the larger cell's pin (a via pad on the corner of the output's
+            # rail and its old spine keeps the rail's half)
+            if {$on_pin && [covered_area $r $new_pin] < [area $r] / 3.0} {
+                set why "a wire of $pin at {$r} leaves the larger cell's pin"
+                return ""
             }
             foreach {name f} $fresh {
                 if {$on_pin && $name eq $pin} continue
@@ -735,6 +774,8 @@ proc eco_swap::larger_drives {inst} {
         if {$barred || $master eq "NULL"} continue
         lappend found [list $size [$master getWidth] $candidate]
     }
+    # each corner's Liberty names the cell once
+    set found [lsort -unique -index 2 $found]
     return [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $found]] {lindex $entry 2}]
 }
 
