@@ -811,3 +811,126 @@ pins, the other pins with slacks); its setup repair drops the global setup limit
 swap and judges only the endpoint it repairs; and the tap tolerance (20 ps against the mean of the
 top's registers) is a setting of the stage, not derived from the 100 ps skew target. They were not
 changed because signoff-top-9 ran this code, and there was no time left to run it again.
+
+Rebuild from an empty build folder, and the drive-up in place (signoff-tile-9, signoff-top-11)
+----------------------------------------------------------------------------------------------
+
+The build folder was empty at the start of this pass, so ``make signoff`` ran from an empty
+``build/`` at commit 406c418 (8 threads), with the top's ECO code changed before that stage ran
+(3b305ab, 414d89f; see below). Stage times, from the flow's logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stages
+     - time
+   * - tile
+     - synthesis to the ECO stage (detailed route 26 min), then its three views
+     - 18:16 to 18:59, 43 min
+   * - top
+     - synthesis to global route (global route 7.6 min)
+     - 19:02 to 19:18, 16 min
+   * - top
+     - detailed route, 12 passes to no marker (11,544 and 2,191 markers after the first two,
+       as in top-route-8c)
+     - 68 min
+   * - top
+     - finish and ECO stage (with the sign-off slack run it starts from)
+     - 20:26 to 20:35
+
+The rebuilt layouts are those of tile-route-3 and top-route-8c: the tile's ECO session read
++7.53 ps setup at SS and +4.51 ps hold at FF, and the top's read -24.37 ps, +17.93 ps and
++4.89 ps as before its stage, then made the same 16 swaps with the same slacks after them
+(+8.62 ps, +4.93 ps, one slew pin, place12886/A, 12.17 ps over). The top's detailed route took
+68 minutes here against 3 hours 2 minutes for top-route-8c, which ran beside other work.
+
+``make signoff`` runs the two levels' sign-off one after the other. It was stopped after the
+top's ECO stage, since the top's figures in ``runs/signoff.csv`` came from top-route-5 and had
+to be renewed with ``--record``. The tile's whole sign-off ran beside the top's flow:
+
+::
+
+    signoff-tile-9 (tile of the rebuild, 4 threads, 9 minutes)
+    figures: synth_cells=26726 die_area_um2=6586.7 core_area_um2=6402.3 cell_area_um2=3755.5
+             wire_length_um=1.3941e+05 power_mw=7.5936 setup_slack_ns=0.007532 hold_slack_ns=0.004508
+    SIGNOFF PASS rxeq_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The ``Makefile`` now runs the two sign-offs side by side (4 and 8 threads). The tile's ECO stamp
+was recorded again (``make flow-stamps``) after ``eco_swap.tcl`` left that stage's input list:
+the tile's stage never sources it, and ``eco.tcl`` was already in its present form when the
+stage ran.
+
+Drive-up in place
+~~~~~~~~~~~~~~~~~
+
+The last slew pin's driver ``place12887`` is a ``BUFx3`` at SL on a 159 um M4 wire. A larger
+buffer mends it, but it is wider; ASAP7 draws ``BUFx4`` and ``BUFx5`` with the input pin of
+``BUFx3`` and the output's two rails stretched into the added sites. The ECO stage now has a
+third move (``eco_swap::repair_slew_resize``): the driver of a pin still over its limit takes
+the smallest larger drive of its function and flavour that fits in place, where
+
+* the added sites hold only fill cells, which go, and one-site fill cells take what they
+  covered beyond the cell;
+* each M1 shape and via landing of the cell's own nets that touched a pin keeps at least a
+  third of its M1 on the same pin of the larger cell;
+* no M1 of another net, and none of the cell's own nets off its pins, lies within 36 nm (twice
+  M1's spacing) of a signal pin or obstruction shape that the smaller cell did not have;
+* the pin's slew is met, no other slew pin appears and the round's slack limits hold.
+
+Coordinates come from the database (``dbWirePathItr`` over each nearby net's wire; via boxes
+from the via's own definition). Its first version asked every landing to lie wholly on the
+larger cell's pin, and on the rebuilt top it refused ``place12887``: ``BUFx4``'s output, because
+the via pad of net12883 sits on the corner of the bottom rail and ``BUFx3``'s spine, which moves
+with the cell's edge (half the pad stays on the rail); ``BUFx4f``, whose input has no stub where
+the input's via lands. It also tried each drive twice (the slow and fast Liberty each name the
+cell), so ``BUFx5`` was never reached. Both were changed (89ef242).
+
+Trials on the routed tile (``make eco-resize-trial``, ``tests/eco_resize``): every buffer and
+inverter is asked for its next drive up to 600 of them, 40 of those that fit are resized, one
+is undone and redone, placement is checked, and sign-off's ``drc`` and ``lvs`` run on the
+result. The DRC deck runs on a sample of 36 of the tile's 72 windows, so the script names the
+resized cells that lie inside a drawn window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - landing rule
+     - asked, fit
+     - refused
+     - sign-off on the 40 resizes
+   * - ``make eco-resize-trial`` (content of 414d89f), and the same code from a scratch
+       script with two DRC draws
+     - wholly on the pin
+     - 600 asked, 313 fit
+     - 244 fill or logic in the added sites, 43 landing off the pin (a first scratch run had
+       counted the supply rails as new shapes and refused most cells near a via; the rails
+       run along the whole row where the fill drew them, and no longer count)
+     - lvs pass; drc pass in the scratch runs (20 and 37 of 40 cells in the drawn windows);
+       the make run's drc was stopped with make signoff's sign-off runs
+   * - ``make eco-resize-trial`` (content of 89ef242)
+     - a third on the pin
+     - 600 asked, 343 fit
+     - 244 fill or logic in the added sites, 13 landing off the pin
+     - drc pass on two draws (21 and, with ``--seed 2``, 38 of the 40 cells in the drawn
+       windows, all 40 in one or the other; the four cells that only the relaxed rule admits, ``_390_``,
+       ``_391_``, ``place5934`` and ``place5936``, lie in drawn windows in both), lvs pass
+
+The 40 resizes were 29 ``INVx1`` to ``INVx2`` (R), 7 ``BUFx2`` to ``BUFx3`` (L) and four other
+inverters. A drawn window says nothing of the cells outside it; over the two draws of the first
+version, and the two of the second, no resized cell was seen with a marker.
+
+On the rebuilt top, ``make top-eco`` with this code (8 threads)::
+
+    eco swap: place12887 BUFx3_ASAP7_75t_L -> BUFx3_ASAP7_75t_SL (slew at place12886/A, 27.51 ps -> 12.17 ps over)
+    eco swap: place12887 BUFx3_ASAP7_75t_SL -> BUFx4_ASAP7_75t_SL (slew at place12886/A, 12.17 ps over -> met (0.00 ps), resized in place)
+    eco: 17 metal-free cell changes, no wire changed
+    eco after: slow setup wns 8.62 ps tns 0.00 ps endpoints 0
+    eco after: fast hold wns 4.93 ps tns 0.00 ps endpoints 0
+    eco after: slew 0 cap 0
+
+A whole sign-off of the previous 6_final (signoff-top-10, with ``--record``) was stopped for
+this stage after its first checks; a first start of signoff-top-11 on the new 6_final failed
+``electrical`` only on its pending row, whose slew pin now meets the limit (13 of 14 items
+passed), and was stopped; the row was removed and the run started again.

@@ -13,16 +13,16 @@ rxeq_tile,timed_endpoints,10023
 rxeq_tile,wire_length_um,139406
 rxeq_top,bench_capture_to_decision_cycles,11
 rxeq_top,bench_symbols_per_cycle,96
-rxeq_top,cell_area_um2,3250.04
+rxeq_top,cell_area_um2,3247.53
 rxeq_top,core_area_um2,140878
 rxeq_top,die_area_um2,143477
 rxeq_top,excepted_endpoints,134
 rxeq_top,exceptions,7
-rxeq_top,hold_slack_ns,-0.009076
+rxeq_top,hold_slack_ns,0.004933
 rxeq_top,max_delays_ns,0.9033
 rxeq_top,period_ns,0.9033
-rxeq_top,power_mw,231.926
-rxeq_top,setup_slack_ns,-0.037805
+rxeq_top,power_mw,133.761
+rxeq_top,setup_slack_ns,0.008622
 rxeq_top,synth_cells,16873
 rxeq_top,timed_endpoints,24793
-rxeq_top,wire_length_um,486492
+rxeq_top,wire_length_um,507471
