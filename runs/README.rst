@@ -313,6 +313,71 @@ standard-cell area, tiles excluded at the top.
      - 0
      -
      -
+   * - tile-route-4
+     - tile
+     - 67862a6, flow of 406c418 (``make signoff`` from an empty build folder, 8 threads)
+     - GDS and ECO stage (no change); the layout of tile-route-3 again (the same slacks in the
+       ECO session); 43 minutes from synthesis to the views
+     - +7.5 (ECO session)
+     - 0
+     - +4.5
+     - 0
+     - 0 router
+     - 3,755.5
+   * - signoff-tile-9
+     - tile
+     - tile-route-4
+     - whole sign-off, 4 threads, 9 minutes: SIGNOFF PASS, figures within 2% of those recorded
+     - +7.5 (sign-off)
+     - 0
+     - +4.5
+     - 0
+     - 0 deck (36 of 72 windows)
+     - 3,755.5
+   * - top-route-9
+     - top
+     - 67862a6, flow of 406c418 from the same empty build folder, the ECO stage of 3b305ab
+     - GDS; detailed route 12 passes to no marker in 68 minutes, the markers of top-route-8c
+       pass for pass; ECO stage: the same 16 swaps as signoff-top-9, one slew pin left
+     - +8.6 (ECO session, after)
+     - 0
+     - +4.9
+     - 0
+     - 0 router
+     - 3,247.5
+   * - signoff-top-10
+     - top
+     - top-route-9 with its ECO stage as above
+     - whole sign-off with ``--record``, stopped after its first checks for the drive-up below
+     -
+     -
+     -
+     -
+     -
+     -
+   * - eco-resize-trial
+     - tile
+     - tile-route-4's 6_finish, drive-up in place of 414d89f and of 89ef242 (``make eco-resize-trial``)
+     - 40 buffers and inverters resized in place in each trial; sign-off's drc (two draws of
+       windows each) and lvs pass on the results
+     -
+     -
+     -
+     -
+     - 0 deck
+     -
+   * - signoff-top-11
+     - top
+     - top-route-9 with the ECO stage of 89ef242 (16 swaps and ``place12887`` from ``BUFx3`` to
+       ``BUFx4`` in place)
+     - whole sign-off with ``--record``, 8 threads, 28 minutes: SIGNOFF PASS; no slew pin over
+       (worst 314.1 ps at SS); the resized cell lies outside the 303 DRC windows drawn
+     - +8.6 (sign-off)
+     - 0
+     - +4.9
+     - 0
+     - 0 deck (303 of 1,512 windows)
+     - 3,247.5
 
 The records: :doc:`placement` (the placement runs of both levels), :doc:`sizing` (the choice
 of ``NUM_TAPS``), :doc:`checks` (the project's own checks, each seen to fail once) and

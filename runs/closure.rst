@@ -839,7 +839,7 @@ The build folder was empty at the start of this pass, so ``make signoff`` ran fr
      - finish and ECO stage (with the sign-off slack run it starts from)
      - 20:26 to 20:35
 
-The rebuilt layouts are those of tile-route-3 and top-route-8c: the tile's ECO session read
+The rebuilt layouts (tile-route-4, top-route-9) are those of tile-route-3 and top-route-8c: the tile's ECO session read
 +7.53 ps setup at SS and +4.51 ps hold at FF, and the top's read -24.37 ps, +17.93 ps and
 +4.89 ps as before its stage, then made the same 16 swaps with the same slacks after them
 (+8.62 ps, +4.93 ps, one slew pin, place12886/A, 12.17 ps over). The top's detailed route took
@@ -934,3 +934,27 @@ A whole sign-off of the previous 6_final (signoff-top-10, with ``--record``) was
 this stage after its first checks; a first start of signoff-top-11 on the new 6_final failed
 ``electrical`` only on its pending row, whose slew pin now meets the limit (13 of 14 items
 passed), and was stopped; the row was removed and the run started again.
+
+The whole sign-off of the new 6_final (signoff-top-11, 8 threads, 28 minutes, ``--record``)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  drc          3 of 3 items passed, 1674 s
+        note: the deck ran on 303 of the die's 1512 windows; --seed draws others
+    figures: synth_cells=16873 die_area_um2=1.4348e+05 core_area_um2=1.4088e+05 cell_area_um2=3247.5
+             wire_length_um=5.0747e+05 power_mw=133.76 setup_slack_ns=0.008622 hold_slack_ns=0.004933
+    SIGNOFF PASS rxeq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The worst slew at SS is now 314.1 ps (``place13202/Y``); ``place12886/A`` reads 290.8 ps at TT
+and is no longer the worst at SS. IR drop 0.74% (VSS) and 0.65% (VDD), clock slew at TT 28.2 ps,
+the top's port registers within 19.7 ps of the mean at SS. ``signoff/pending`` is empty.
+
+On the same layouts ``make flat-timing`` passes (+7.5 ps setup at SS, +6.6 ps hold at FF; flat
+setup at SS equals the worse level's) and ``make flat-clocks`` passes (insertion
+486.9 ps at SS and 315.5 ps at FF, skew 68.9 ps and 45.2 ps over all 34,437 ``clk_core``
+registers); both reports equal the committed ``runs/flat_timing.txt``. ``make scan-shift``,
+``make targets`` and ``make four-state`` pass on the final databases.
+
+Not checked: sign-off's DRC draws 303 of the top's 1,512 windows, and the resized
+``place12887`` at (775.764, 126.090) lies in none of them (``tests/eco_resize/windows.py`` on
+the run's windows). The tile trials above are the evidence for the move's geometry.

@@ -388,7 +388,11 @@ proc handoff::write_views {view reference spef} {
     foreach port [all_inputs] {
         set name [get_full_name $port]
         foreach side {min max} {
-            set capacitance [lsearch -inline -real [dict keys $drive] [dict get $capacitances $name $side]]
+            # exact numeric match: a view writes an unread input's pin as 0.0000
+            set capacitance [lsearch -inline -exact -real [dict keys $drive] [dict get $capacitances $name $side]]
+            if {$capacitance eq ""} {
+                error "handoff: no lumped drive for $name ($side, [dict get $capacitances $name $side])"
+            }
             dict set lumped $name $side [dict get $drive $capacitance $side]
         }
     }

@@ -41,38 +41,40 @@ needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets
 
-Figures from the tile of tile-route-3 (run signoff-tile-8) and the top of top-route-8c as routed,
-before its ECO stage (run signoff-top-finish-8c and the project's checks on the same layout;
-the top's flow as of commit d4f35df). The runs are listed in `runs/README.rst`.
+Figures from the rebuild of both levels from an empty build folder: the tile (its layout is
+tile-route-3's again) in run signoff-tile-9, and the top (top-route-8c's layout again, with its
+metal-free ECO stage) in run signoff-top-11, with the project's checks on the same layouts; the
+flow as of commit 89ef242. The runs are listed in `runs/README.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 96 symbols a cycle | 96 | top bench `workload`, signoff `bench` |
 | capture to decision bus | at most 14 cycles | 11 | top bench `workload` |
-| arithmetic | bit-exact against the reference model | every compared cycle matches in 12 bench runs, on RTL and on both final netlists | signoff `bench`, `gatesim` |
+| arithmetic | bit-exact against the reference model | every compared cycle matches in the bench runs, on RTL and on both final netlists | signoff-tile-9, signoff-top-11 `bench`, `gatesim` |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 99.3% | signoff `coverage`, in CI |
 | mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 20 of 20; top 30 of 30, 19 of 20 | signoff `mutants` |
-| `clk_core` setup at SS with OCV and 27 ps uncertainty | 0 ps | tile +7.5 ps; top +8.6 ps after the ECO stage (-24.4 ps on 2 endpoints before it); flat +7.5 ps after it (flat and hierarchical within 1.1 ps; FLAT TIMING PASS) | signoff-tile-8, signoff-top-9, `make flat-timing` on its layout |
-| hold at FF, 8 ps uncertainty | 0 ps | tile +4.5 ps; top +4.9 ps; flat +6.6 ps | signoff-tile-8, signoff-top-finish-8c, `make flat-timing` |
-| shift mode | met | met at both levels | signoff-tile-8, signoff-top-finish-8c |
+| `clk_core` setup at SS with OCV and 27 ps uncertainty | 0 ps | tile +7.5 ps; top +8.6 ps; flat +7.5 ps (flat and hierarchical within 1.1 ps; FLAT TIMING PASS) | signoff-tile-9, signoff-top-11, `make flat-timing` |
+| hold at FF, 8 ps uncertainty | 0 ps | tile +4.5 ps; top +4.9 ps; flat +6.6 ps | signoff-tile-9, signoff-top-11, `make flat-timing` |
+| shift mode | met | met at both levels | signoff-tile-9, signoff-top-11 |
 | `cmp_therm` input delay | 360 ps | in the SDC | signoff `sdc`, `slack` |
-| `dac_code` output delay | 400 ps | in the SDC | signoff-top-2 `sdc` |
-| decision bus output delay | 450 ps | in the SDC | signoff-top-2 `sdc` |
-| AHB-Lite in and out | 1.35 ns | in the SDC | signoff-top-2 `sdc` |
-| clock insertion, pin to any flop | at most 600 ps | 520.9 ps at SS, 315.5 ps at FF | `make flat-clocks` |
-| `clk_core` skew | 100 ps | 68.9 ps at SS and 45.2 ps at FF after the ECO stage's tap swaps (wrap link's registers from 520.9 to 486.9 ps at SS); 102.9 ps at SS before it; inside one tile 21.8 ps; port registers 50.8 ps | `make flat-clocks` on signoff-top-9's layout, signoff-top-finish-8c `clocks` |
-| clock slew at TT | 60 ps | tile met; top at most 28.2 ps | signoff-tile-8, signoff-top-finish-8c `clocks` |
+| `dac_code` output delay | 400 ps | in the SDC | signoff-top-11 `sdc` |
+| decision bus output delay | 450 ps | in the SDC | signoff-top-11 `sdc` |
+| AHB-Lite in and out | 1.35 ns | in the SDC | signoff-top-11 `sdc` |
+| clock insertion, pin to any flop | at most 600 ps | 486.9 ps at SS, 315.5 ps at FF | `make flat-clocks` |
+| `clk_core` skew | 100 ps | 68.9 ps at SS and 45.2 ps at FF over all 34,437 registers; inside one tile 21.8 ps; top port registers 19.7 ps from the mean at SS | `make flat-clocks`, signoff-top-11 `clocks` |
+| clock slew at TT | 60 ps | tile 37.5 ps; top 28.2 ps | signoff-tile-9, signoff-top-11 `clocks` |
+| slew at SS | 320 ps | tile 259.7 ps; top 314.1 ps (the last pin over, place12886/A, met by the ECO stage's drive-up in place) | signoff-tile-9, signoff-top-11 `electrical` |
 | SLVT share | at most 28% of cells | tile 7.0%, top 0.4%, whole 6.7% | `make targets` |
 | tile utilization | 58% | 58.7% (3,755.5 um2 of cells in a 6,402.3 um2 core) | `make targets` |
 | channels between tiles | at most 10 um | 7.992 um | `make targets` |
-| static IR drop | 3% (1% tile, 2% top) | tile 0.18%, top 0.71% | signoff-tile-8, signoff-top-finish-8c |
+| static IR drop | 3% (1% tile, 2% top) | tile 0.18%, top 0.74% | signoff-tile-9, signoff-top-11 |
 | register file increment and read paths | met with no exception, slack per corner reported | worst setup +136.1 ps (SS), worst hold +31.3 ps (FF) | `make targets` |
 | scan | full scan, every chain shifts | 2 tile chains, 35 top chains, all shift on the routed netlists | `make scan-shift` |
-| power | sustained workload | tile 7.59 mW, top 133.8 mW (tiles 121.5 mW, top cells 12.3 mW) at TT, by unit in `runs/power.rst` | signoff-tile-8, signoff-top-finish-8c `power` |
-| DRC and LVS | no class of error beyond a stock block's | clean at both levels; LVS traced clean on both | signoff-tile-8, signoff-top-finish-8c `drc`, `lvs` |
-| tile size | about 26,000 cells | 26,726 synthesized, 30,258 placed | tile-route-2 |
+| power | sustained workload | tile 7.59 mW, top 133.8 mW with its 16 tiles at TT, by unit in `runs/power.rst` | signoff-tile-9, signoff-top-11 `power` |
+| DRC and LVS | no class of error beyond a stock block's | clean at both levels on the windows the deck drew (tile 36 of 72, top 303 of 1,512); LVS traced clean on both | signoff-tile-9, signoff-top-11 `drc`, `lvs` |
+| tile size | about 26,000 cells | 26,726 synthesized, 30,258 placed | signoff-tile-9 |
 | top size | about 14,000 cells | 16,873 synthesized, 24,993 placed; 412,964 cells in all | signoff-top-finish-8c |
-| outline | 8:1, tiles in one row on the south edge, at most 145,800 um2 | 1,071.36 x 133.92 um (143,476 um2), tile 57.672 x 114.210 um | top-route-8c |
+| outline | 8:1, tiles in one row on the south edge, at most 145,800 um2 | 1,071.36 x 133.92 um (143,476 um2), tile 57.672 x 114.210 um | signoff-top-11 |
 
 Each open item is listed in `signoff/pending`. The runs are recorded in `runs/`. One top
 mutant survives: it sits behind a 16-bit visit count that no bench run can fill within the
