@@ -387,3 +387,36 @@ the tile's hand-off views (late for setup, early for hold) as the top's netlist 
 keeps its own derate correction of the check values, but no routed top exists to write them
 from. Input-to-output arcs keep their late delay in the early view, and a clock-to-output arc
 without a load table stops the writer.
+
+The top's views (handoff-3, on signoff-top-11's layout)
+-------------------------------------------------------
+
+``make top-handoff`` first stopped in all three corners' sessions (``key "" not known in
+dictionary``): the writer looked up each input's lumped drive with ``lsearch -real``, which
+without ``-exact`` matches by pattern, and the view writes the unread AHB inputs (``ahb_hburst``,
+``ahb_hprot`` and the others listed as unread) with a pin capacitance of ``0.0000``, which no
+key spelt ``0.0`` matched. The lookup is now exact and numeric, and a missing drive stops the
+writer with the pin named (a67fbce). The tile's views, whose pin capacitances all matched as
+written, do not change. The top's views were then written (about a minute a corner, three
+sessions side by side) from signoff-top-11's 6_final, and ``make handoff-check`` with both
+levels' sign-off reports (7 minutes) read every view back::
+
+    top_port_timing_slow     3241 signal pins, 6424 port slacks compared
+      input setup   view 146.6  netlist 145.4   largest gap 1.2 ps
+      input hold    view  51.2  netlist  51.5   largest gap 1.1 ps
+      output setup  view 155.1  netlist 155.8   largest gap 0.7 ps
+      output hold   view  69.9  netlist  71.6   largest gap 1.6 ps
+      sign-off output hold 68.9 ps, view 69.9 ps; output setup 153.5 ps, view 155.1 ps
+    top_port_timing_fast     largest gap 0.7 ps in every group
+    top_port_timing_typical  largest gap 0.7 ps in every group
+    top_gds      rxeq_top: 255 cells, 42 layers, (0,0;1071.36,133.92); rxeq_tile placed 16 times,
+                 286,277 shapes and 378,019 placements of its own, as in the tile's GDS;
+                 225 kit cells, each as the kit draws it
+    top_pin_order  3241 pins listed, 3241 signal pins in the LEF; south 2882, east 193, north 166
+    handoff: 20 passed, 0 failed
+
+The tile's read-back on the same run is within 1.9 ps of its netlist at every corner, as in the
+record above. ``rst_core_n`` stays exempt from the top's comparison, for the reason given above
+(1,261.6 ps from the view, 829.2 ps from the netlist at SS). The seven bad copies were refused.
+Not checked here: the top's LEF against its layout beyond the pin order and the read-back
+session (sign-off's ``lef`` check is for cells), and the Liberty views' internal power.

@@ -8,32 +8,29 @@ comparator DAC codes and a sign-sign LMS loop adapts the FFE. It is built as 16 
 (`rxeq_tile`, six phases each) in one row and a top level (`rxeq_top`) with the AHB-Lite slave,
 the clock-domain bridge, the engine, the DAC code bank and the decision bus.
 
-![Routed top level of top-route-8c: 16 tiles in a row on the south edge with their units in colour, the DAC bank along the south strip, the control logic in the north strip; legend of the unit colours below the layout](runs/rxeq_top_routed.png)
+![Routed top level (top-route-8c, whose layout top-route-9 rebuilt): 16 tiles in a row on the south edge with their units in colour, the DAC bank along the south strip, the control logic in the north strip; legend of the unit colours below the layout](runs/rxeq_top_routed.png)
 
-**Status: not signed off.** The tile passes (SIGNOFF PASS, run signoff-tile-8 on tile-route-3,
-with its power on the top workload's activity at one tile). Latest at the top (signoff-top-9,
-flow 1ae6527): the top's ECO stage is now metal-free (threshold-voltage swaps only,
-`flow/scripts/eco_swap.tcl`); on top-route-8c it made 16 swaps, and the whole sign-off of its
-result passed every check but one slew pin (place12886/A, 332.2 ps at SS against 320, a 159 um
-M4 wire that needs a routed change) and the record, which that run did not write: setup +8.6 ps
-at SS, hold +4.9 ps at FF, DRC and LVS clean. On that layout flat timing passes (+7.5 ps) and
-the clock's skew is 68.9 ps at SS (`runs/flat_timing.txt`). The paragraph below describes the layout before
-that stage. The top has been routed to GDS by
-the current flow for the first time (top-route-8c: detailed routing converged to no marker in
-12 passes, 3 hours at 8 threads). A whole sign-off of that layout as routed
-(signoff-top-finish-8c) failed only on setup, -24.4 ps on two endpoints of the core register
-block, and on slew, 3 pins up to 353.8 ps against 320 ps (besides the check of its figures
-against those recorded from top-route-5, and a pending row on clocks that no longer applied and
-was removed); placement, routing, DRC, LVS, the
-grid, IR drop, power, the clock checks, the crossings and every bench, coverage and mutant
-check passed. On the same layout, flat timing agrees with the two levels' sign-off (the same
--24.4 ps path), the clock's insertion is at most 520.9 ps at SS, and its skew over all 34,437
-`clk_core` registers is 102.9 ps at SS against 100, because the wrap link's 40 registers sit
-54 ps after the mean. The ECO stage, whose session reads sign-off's own slack within 1.2 ps,
-repairs the slew pins and the setup paths on the routed database, and its result is the layout
-under sign-off; its detailed route was still running when these figures were recorded. See
-`runs/closure.rst` and `runs/README.rst` for the runs, and `signoff/pending` for every open
-item with its figure and cause.
+**Status: both levels signed off; release 1.0 not yet made.** Both levels were rebuilt from
+an empty build folder by `make signoff` (flow of 406c418, 8 threads; 2 hours 19 minutes from
+synthesis to the top's ECO stage), with the top's ECO stage rerun on the code of 89ef242. The
+tile passes (SIGNOFF PASS, signoff-tile-9) and so does the top (SIGNOFF PASS, signoff-top-11,
+its figures recorded): setup +8.6 ps at SS, hold +4.9 ps at FF, no slew pin over 320 ps (worst
+314.1 ps), DRC clean on the windows the deck drew and LVS clean, IR drop 0.74%, 133.8 mW on the
+sustained workload. The layouts are those of tile-route-3 and top-route-8c again (the picture
+above), and the top's ECO stage is metal-free: 16 threshold-voltage swaps, and the last slew
+pin's driver (`place12887`, on a 159 um decision-bus wire) resized from `BUFx3` to `BUFx4` in
+place, with no wire changed. On these layouts flat timing passes (+7.5 ps), the clock's
+insertion is at most 486.9 ps and its skew 68.9 ps at SS, and scan shift, the targets and the
+four-state run pass. `signoff/pending` is empty.
+
+Open: sign-off's DRC draws 303 of the top's 1,512 windows, and the resized cell lies in none of
+them (four other draws did not reach it either); the move's geometry rests on trials on the
+routed tile, where sign-off's DRC and LVS passed on 40 resized cells (`make eco-resize-trial`).
+`make signoff` was stopped after the top's ECO stage to renew the top's recorded figures, and
+the two sign-offs were started by hand; one uninterrupted `make signoff` from a clean checkout
+of the release commit, `signoff run --release` on both levels and tag `v1.0` remain. The top's
+hand-off views are now written; their read-back is in `runs/handoff.rst`. See
+`runs/closure.rst` and `runs/README.rst` for the runs.
 
 **RTL freeze:** the RTL is frozen at commit 67862a6, the last change under `rtl/` (declared with
 the first whole sign-off run, and coverage has been in CI since). From there on an RTL change
