@@ -957,4 +957,6 @@ registers); both reports equal the committed ``runs/flat_timing.txt``. ``make sc
 
 Not checked: sign-off's DRC draws 303 of the top's 1,512 windows, and the resized
 ``place12887`` at (775.764, 126.090) lies in none of them (``tests/eco_resize/windows.py`` on
-the run's windows). The tile trials above are the evidence for the move's geometry.
+the run's windows). Four more draws (``signoff run --only drc --seed`` 1 to 4, each stopped once
+its windows were cut) did not reach it either. The tile trials above are the evidence for the
+move's geometry; this one cell's DRC is open.
