@@ -958,5 +958,21 @@ registers); both reports equal the committed ``runs/flat_timing.txt``. ``make sc
 Not checked: sign-off's DRC draws 303 of the top's 1,512 windows, and the resized
 ``place12887`` at (775.764, 126.090) lies in none of them (``tests/eco_resize/windows.py`` on
 the run's windows). Four more draws (``signoff run --only drc --seed`` 1 to 4, each stopped once
-its windows were cut) did not reach it either. The tile trials above are the evidence for the
-move's geometry; this one cell's DRC is open.
+its windows were cut) did not reach it either; the fifth (``--seed 5``, 4 threads, 40 minutes)
+holds it and passes::
+
+    303 DRC windows; resized cells inside one: 1, outside all: 0
+      checked: place12887
+    PASS  drc          3 of 3 items passed, 2424 s
+        note: 160767 markers lie in 18 rules that stock blocks break too, and are not judged
+
+The release bars (``signoff run --release``, nothing may be open) on the same two layouts, at
+a67fbce, tile at 4 threads and top at 8, side by side::
+
+    SIGNOFF PASS rxeq_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS rxeq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+These are not the release: that needs one ``make signoff`` from a clean checkout at the release
+commit, which this pass did not run (its build came from a ``make signoff`` stopped after the
+top's ECO stage, as above).

@@ -23,10 +23,11 @@ place, with no wire changed. On these layouts flat timing passes (+7.5 ps), the 
 insertion is at most 486.9 ps and its skew 68.9 ps at SS, and scan shift, the targets and the
 four-state run pass. `signoff/pending` is empty.
 
-Open: sign-off's DRC draws 303 of the top's 1,512 windows, and the resized cell lies in none of
-them (four other draws did not reach it either); the move's geometry rests on trials on the
-routed tile, where sign-off's DRC and LVS passed on 40 resized cells (`make eco-resize-trial`).
-`make signoff` was stopped after the top's ECO stage to renew the top's recorded figures, and
+Sign-off's DRC draws 303 of the top's 1,512 windows; the resized cell lies in none of the default
+draw, and a partial DRC run with `--seed 5`, which draws it, passes; on the routed tile the move
+passed sign-off's DRC and LVS on 40 resized cells (`make eco-resize-trial`).
+
+Open: `make signoff` was stopped after the top's ECO stage to renew the top's recorded figures, and
 the two sign-offs were started by hand; one uninterrupted `make signoff` from a clean checkout
 of the release commit, `signoff run --release` on both levels and tag `v1.0` remain. The top's
 hand-off views are now written; their read-back is in `runs/handoff.rst`. See
