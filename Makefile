@@ -354,12 +354,13 @@ handoff-check:
 # Both levels from a clean checkout to GDS, sign-off of each, then the
 # project's own checks. Every step runs, and the target fails if any failed.
 .PHONY: signoff
-# The two levels' sign-off runs are independent and run side by side (4 and 8 threads).
+# The tile's sign-off runs first: the top's power, IR and levels checks read its report
+# (the top's [[macro]] report). Run side by side, the top found that report gone, since a
+# sign-off run empties its folder when it starts.
 signoff: tile-abstract top-eco
 	status=0; \
-	signoff run signoff/rxeq_tile.toml -j 4 --out build/signoff/rxeq_tile > build/signoff_rxeq_tile.log 2>&1 & tile=$$!; \
+	signoff run signoff/rxeq_tile.toml -j 4 --out build/signoff/rxeq_tile || status=1; \
 	signoff run signoff/rxeq_top.toml -j 8 --out build/signoff/rxeq_top || status=1; \
-	wait $$tile || status=1; cat build/signoff_rxeq_tile.log; \
 	for check in scan-shift flat-timing flat-clocks targets four-state; do \
 		$(MAKE) $$check || status=1; \
 	done; \

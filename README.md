@@ -112,7 +112,7 @@ worst slack within 3 ps, and the layout under sign-off is its result. The top's 
 metal-free (`flow/scripts/eco_swap.tcl`): threshold-voltage swaps, and a larger drive in place of
 a buffer or inverter where only fill cells sit in the added sites and every wire landing stays
 on its pin; `make eco-resize-trial` tries that move on the routed tile and runs sign-off's DRC
-and LVS on the result. `make signoff` runs the two levels' sign-off side by side. `python3 model/gen_cases.py` writes the bench vectors in `tests/cases/`.
+and LVS on the result. `python3 model/gen_cases.py` writes the bench vectors in `tests/cases/`.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and
 Yosys (with its built-in slang front end), OpenSTA, KLayout, Verilator 5, Icarus Verilog,
