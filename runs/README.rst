@@ -389,6 +389,17 @@ standard-cell area, tiles excluded at the top.
      -
      - 0 deck
      -
+   * - make-signoff-2
+     - both
+     - ``make signoff`` at 77f07c7 on the rebuilt build folder, every stage current
+     - tile SIGNOFF PASS; top SIGNOFF FAIL on power, IR, levels and record: the tile's sign-off,
+       run side by side, had emptied the report that the top's ``[[macro]]`` entry reads
+     -
+     -
+     -
+     -
+     - 0 deck
+     -
    * - release-check-1
      - both
      - signoff-tile-9's and signoff-top-11's layouts, commit a67fbce

@@ -856,7 +856,7 @@ to be renewed with ``--record``. The tile's whole sign-off ran beside the top's 
              wire_length_um=1.3941e+05 power_mw=7.5936 setup_slack_ns=0.007532 hold_slack_ns=0.004508
     SIGNOFF PASS rxeq_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
-The ``Makefile`` now runs the two sign-offs side by side (4 and 8 threads). The tile's ECO stamp
+The tile's ECO stamp
 was recorded again (``make flow-stamps``) after ``eco_swap.tcl`` left that stage's input list:
 the tile's stage never sources it, and ``eco.tcl`` was already in its present form when the
 stage ran.
@@ -976,3 +976,12 @@ a67fbce, tile at 4 threads and top at 8, side by side::
 These are not the release: that needs one ``make signoff`` from a clean checkout at the release
 commit, which this pass did not run (its build came from a ``make signoff`` stopped after the
 top's ECO stage, as above).
+
+``make signoff`` on that build (make-signoff-2, commit 77f07c7): every stage was current by
+content (the tile's views written again came out byte for byte the same), and the two sign-offs
+ran side by side, as the ``Makefile`` had them since 414d89f. The tile passed (SIGNOFF PASS, 27
+passed); the top failed ``power``, ``ir`` and ``levels`` (``macro.report: there is no file
+build/signoff/rxeq_tile/report.json``) and with them ``record`` (power not measured), every other
+check passing. The top's ``[[macro]]`` entry reads the tile's sign-off report, and the tile's run
+had emptied its folder when it started. The sign-offs run one after the other again (f7d70c7),
+and make-signoff-3 runs the whole target once more on the same build.
