@@ -378,6 +378,17 @@ standard-cell area, tiles excluded at the top.
      - 0
      - 0 deck (303 of 1,512 windows)
      - 3,247.5
+   * - release-check-1
+     - both
+     - signoff-tile-9's and signoff-top-11's layouts, commit a67fbce
+     - ``signoff run --release`` on each level (the release bars, nothing may be open): SIGNOFF
+       PASS on both (tile 27 passed, top 30 passed, record within 2% of the recorded figures)
+     - +7.5, +8.6
+     - 0
+     - +4.5, +4.9
+     - 0
+     - 0 deck
+     -
    * - signoff-top-drc-seed5
      - top
      - signoff-top-11's layout; ``signoff run --only drc --seed 5`` (seeds 1 to 4 drew no window
@@ -398,17 +409,6 @@ standard-cell area, tiles excluded at the top.
      -
      -
      -
-     - 0 deck
-     -
-   * - release-check-1
-     - both
-     - signoff-tile-9's and signoff-top-11's layouts, commit a67fbce
-     - ``signoff run --release`` on each level (the release bars, nothing may be open): SIGNOFF
-       PASS on both (tile 27 passed, top 30 passed, record within 2% of the recorded figures)
-     - +7.5, +8.6
-     - 0
-     - +4.5, +4.9
-     - 0
      - 0 deck
      -
 
