@@ -411,6 +411,18 @@ standard-cell area, tiles excluded at the top.
      -
      - 0 deck
      -
+   * - make-signoff-3
+     - both
+     - ``make signoff`` at 153ea0b on the rebuilt build folder, every stage current, sign-offs
+       one after the other
+     - SIGNOFF PASS on both levels (tile 27, top 30 passed, record within 2%); the project's
+       checks running when recorded
+     - +7.5, +8.6
+     - 0
+     - +4.5, +4.9
+     - 0
+     - 0 deck
+     -
 
 The records: :doc:`placement` (the placement runs of both levels), :doc:`sizing` (the choice
 of ``NUM_TAPS``), :doc:`checks` (the project's own checks, each seen to fail once) and

@@ -985,3 +985,13 @@ build/signoff/rxeq_tile/report.json``) and with them ``record`` (power not measu
 check passing. The top's ``[[macro]]`` entry reads the tile's sign-off report, and the tile's run
 had emptied its folder when it started. The sign-offs run one after the other again (f7d70c7),
 and make-signoff-3 runs the whole target once more on the same build.
+
+make-signoff-3 (``make signoff`` at 153ea0b on the same build, every stage current, the tile's
+views written again byte for byte): SIGNOFF PASS on both levels, one after the other::
+
+    SIGNOFF PASS rxeq_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS rxeq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The target's own checks (scan shift, flat timing and clocks, targets, four-state) were still
+running when this was recorded; their runs on the same layouts earlier in this pass passed.

@@ -27,9 +27,12 @@ Sign-off's DRC draws 303 of the top's 1,512 windows; the resized cell lies in no
 draw, and a partial DRC run with `--seed 5`, which draws it, passes; on the routed tile the move
 passed sign-off's DRC and LVS on 40 resized cells (`make eco-resize-trial`).
 
-Open: `make signoff` was stopped after the top's ECO stage to renew the top's recorded figures, and
-the two sign-offs were started by hand; one uninterrupted `make signoff` from a clean checkout
-of the release commit, `signoff run --release` on both levels and tag `v1.0` remain. The top's
+`make signoff` on that build, with every stage current, then passed both sign-offs again
+(make-signoff-3), and `signoff run --release` passes on both levels (release-check-1).
+
+Open: the rebuild's own `make signoff` was stopped after the top's ECO stage to renew the top's
+recorded figures, so one uninterrupted `make signoff` from a clean checkout of the release
+commit, a "Release 1.0" section in this README and tag `v1.0` remain. The top's
 hand-off views are now written; their read-back is in `runs/handoff.rst`. See
 `runs/closure.rst` and `runs/README.rst` for the runs.
 
@@ -93,7 +96,7 @@ endpoints, constraints that match nothing, unconnected supplies, floorplan and s
 and runs `signoff run --early` on the tile's placed database and on the top's netlist,
 synthesized against views of the placed tile.
 
-`make signoff` builds both levels from a clean checkout to GDS (several hours), runs
+`make signoff` builds both levels from a clean checkout to GDS (2 hours 19 minutes at 8 threads in the rebuild of this pass, then about 40 minutes of sign-off and 15 of checks), runs
 `signoff run` on the tile and then the top, and then the project's own checks: `make
 scan-shift` (every scan chain of both final netlists shifted in Icarus), `make flat-timing`
 and `make flat-clocks` (the top with its 16 tiles as netlists in OpenSTA, at SS and FF in both
