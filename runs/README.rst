@@ -415,8 +415,8 @@ standard-cell area, tiles excluded at the top.
      - both
      - ``make signoff`` at 153ea0b on the rebuilt build folder, every stage current, sign-offs
        one after the other
-     - SIGNOFF PASS on both levels (tile 27, top 30 passed, record within 2%); the project's
-       checks running when recorded
+     - SIGNOFF PASS on both levels (tile 27, top 30 passed, record within 2%); scan shift,
+       flat timing, flat clocks, targets and four-state pass; the target ends without error
      - +7.5, +8.6
      - 0
      - +4.5, +4.9

@@ -993,5 +993,14 @@ views written again byte for byte): SIGNOFF PASS on both levels, one after the o
     PASS  record       17 of 17 items passed
     SIGNOFF PASS rxeq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The target's own checks (scan shift, flat timing and clocks, targets, four-state) were still
-running when this was recorded; their runs on the same layouts earlier in this pass passed.
+The target's own checks then passed, and the target ended without error (about an hour in
+all)::
+
+    SCAN-SHIFT PASS rxeq_top
+    FLAT TIMING PASS: every slack at least 0 ps
+    CLOCK SKEW PASS: insertion at most 600 ps and skew at most 100 ps at SS, FF
+    targets: 14 passed, 0 failed
+    FOUR-STATE PASS
+
+Their committed excerpts (``runs/flat_timing.txt``, ``targets.txt``, ``scan_shift.txt``) came
+out unchanged.

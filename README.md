@@ -27,8 +27,8 @@ Sign-off's DRC draws 303 of the top's 1,512 windows; the resized cell lies in no
 draw, and a partial DRC run with `--seed 5`, which draws it, passes; on the routed tile the move
 passed sign-off's DRC and LVS on 40 resized cells (`make eco-resize-trial`).
 
-`make signoff` on that build, with every stage current, then passed both sign-offs again
-(make-signoff-3), and `signoff run --release` passes on both levels (release-check-1).
+`make signoff` on that build, with every stage current, then passed both sign-offs and all
+its checks (make-signoff-3), and `signoff run --release` passes on both levels (release-check-1).
 
 Open: the rebuild's own `make signoff` was stopped after the top's ECO stage to renew the top's
 recorded figures, so one uninterrupted `make signoff` from a clean checkout of the release
