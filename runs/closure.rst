@@ -1004,3 +1004,9 @@ all)::
 
 Their committed excerpts (``runs/flat_timing.txt``, ``targets.txt``, ``scan_shift.txt``) came
 out unchanged.
+
+After landing, ``eco_swap::covered`` became a call of ``covered_area`` (the two had built the
+same grid twice). Both gave the same answer on 3,000 random rectangle sets, and ``make
+eco-resize-trial`` on the new code asked the same 600 cells, fitted the same 343 and resized
+the same 40, with sign-off's drc and lvs passing. The top's ECO stamp changes with the file, so
+the next ``make signoff`` on a kept build reruns that stage.

@@ -424,37 +424,9 @@ proc eco_swap::intersection {a b} {
     return [list [expr {max($ax0, $bx0)}] [expr {max($ay0, $by0)}] [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}]]
 }
 
-# Whether a rectangle lies inside the union of a list of rectangles: every
-# cell of the grid that their edges draw over it is inside one of them
+# Whether a rectangle lies inside the union of a list of rectangles
 proc eco_swap::covered {rect rects} {
-    lassign $rect x0 y0 x1 y1
-    set xs [list $x0 $x1]
-    set ys [list $y0 $y1]
-    foreach r $rects {
-        lassign $r rx0 ry0 rx1 ry1
-        foreach x [list $rx0 $rx1] { if {$x > $x0 && $x < $x1} { lappend xs $x } }
-        foreach y [list $ry0 $ry1] { if {$y > $y0 && $y < $y1} { lappend ys $y } }
-    }
-    set xs [lsort -integer -unique $xs]
-    set ys [lsort -integer -unique $ys]
-    for {set i 0} {$i + 1 < [llength $xs]} {incr i} {
-        set cx [expr {([lindex $xs $i] + [lindex $xs $i+1]) / 2.0}]
-        for {set j 0} {$j + 1 < [llength $ys]} {incr j} {
-            set cy [expr {([lindex $ys $j] + [lindex $ys $j+1]) / 2.0}]
-            set inside 0
-            foreach r $rects {
-                lassign $r rx0 ry0 rx1 ry1
-                if {$cx > $rx0 && $cx < $rx1 && $cy > $ry0 && $cy < $ry1} {
-                    set inside 1
-                    break
-                }
-            }
-            if {!$inside} {
-                return 0
-            }
-        }
-    }
-    return 1
+    return [expr {[covered_area $rect $rects] >= [area $rect]}]
 }
 
 proc eco_swap::area {rect} {
