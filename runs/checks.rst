@@ -19,6 +19,13 @@ Each check that the project writes was run on the design and once on a bad input
      - the bridge without its one-cycle wait after coming up
      - ``bridge: 21 passed, 49 failed``: replayed requests, stale read data, a request latency
        of 16.88 core cycles
+   * - ``tests/sequencer/run.sh``
+     - ``sequencer: 10 passed, 0 failed`` (15 s)
+     - mutant 92 of the top's sign-off draw (bit 4 of ``lms_visits_done`` inverted in the hold
+       branch of its saturation), applied with ``sed`` to a copy of ``rxeq_sequencer.sv`` and
+       given as ``SEQUENCER``
+     - ``sequencer: 5 passed, 5 failed``: ``visit 65541 offset 0: threshold turn expected,
+       thr_active 0 lms_active 1``
    * - ``tests/flow_check/check_flow.py``
      - ``FLOW CHECK PASS: 0 failed`` on both placed levels
      - a copy of the tile configuration with ``MAX_ROUTING_LAYER = M6``
@@ -45,5 +52,5 @@ Each check that the project writes was run on the design and once on a bad input
        the placed tile with the routed netlist, limits set past the figures
      - each exits 1 with its reason
 
-The bad inputs of the first four were scratch copies of the files named, not kept in the
+The bad inputs of the first five were scratch copies of the files named, not kept in the
 repository. Those of the last three are arguments or runs of their targets.

@@ -40,6 +40,7 @@ top_function=$!
 step model_tests python3 -m pytest -q model/test_model.py
 step vectors_current vectors_current
 step bridge bash tests/bridge/run.sh
+step sequencer bash tests/sequencer/run.sh
 step four_state bash tests/four_state/run.sh
 step flow_tile_global_place make ci-flow NUM_CORES=4
 step early_tile signoff run signoff/rxeq_tile.toml --early build/flow/rxeq_tile/results/3_3_place_gp.odb -j 4 --out build/signoff/ci_tile_early

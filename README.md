@@ -78,8 +78,8 @@ flow as of commit 89ef242. The runs are listed in `runs/README.rst`.
 | outline | 8:1, tiles in one row on the south edge, at most 145,800 um2 | 1,071.36 x 133.92 um (143,476 um2), tile 57.672 x 114.210 um | signoff-top-11 |
 
 Each open item is listed in `signoff/pending`. The runs are recorded in `runs/`. One top
-mutant survives: it sits behind a 16-bit visit count that no bench run can fill within the
-bench's 40 s (see the verification plan).
+mutant survives sign-off's draw: it sits behind a 16-bit visit count that no bench run can fill
+within the bench's 40 s. The sequencer's own test in CI catches it (see the verification plan).
 
 ## Building and testing
 
@@ -89,7 +89,8 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's unit tests, checks that the committed bench vectors equal what the model
 writes, runs the bridge test (`tests/bridge`, the AHB slave and bridge at ten clock phases with
-a synchroniser that resolves late at random) and the four-state run (`tests/four_state`, no
+a synchroniser that resolves late at random), the sequencer's test (`tests/sequencer`, the
+turn rules in Verilator, LMS turns past 65,535 visits included) and the four-state run (`tests/four_state`, no
 output unknown after reset), runs `signoff run --only lock,design,bench,mutants,coverage` on
 both levels, takes the tile through global placement with the flow's own checks (unconstrained
 endpoints, constraints that match nothing, unconnected supplies, floorplan and scan targets),
