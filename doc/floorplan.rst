@@ -307,7 +307,7 @@ Pins
      - half a pin spacing east of ``cmp_therm[90t+i]``
    * - south
      - ``clk_core``, ``rst_core_n``
-     - in the channel between tiles 7 and 8, 1 um apart
+     - in the channel between tiles 7 and 8, 1 um apart (0.96 um once snapped to the M5 tracks)
    * - east
      - ``dec_sym[0]`` to ``[191]``, ``dec_valid``
      - spread over the edge, south to north

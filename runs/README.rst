@@ -423,6 +423,18 @@ standard-cell area, tiles excluded at the top.
      - 0
      - 0 deck
      -
+   * - handoff-3
+     - both
+     - signoff-tile-9's and signoff-top-11's layouts, commit a67fbce
+     - ``make handoff`` (the top's views written for the first time) and ``make handoff-check``
+       with both sign-off reports: 20 passed, 0 failed, the top's port timing within 1.6 ps of
+       its netlist at every corner
+     -
+     -
+     -
+     -
+     -
+     -
 
 The records: :doc:`placement` (the placement runs of both levels), :doc:`sizing` (the choice
 of ``NUM_TAPS``), :doc:`checks` (the project's own checks, each seen to fail once) and
