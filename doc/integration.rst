@@ -14,7 +14,11 @@ The outline is frozen with the RTL at no more than 145,800 um2. The die is 8:1, 
 tiles in one row along the south edge, ``u_tile_0`` at the west end and 7.992 um between
 neighbours.
 
-.. figures from run top-route-5
+.. figures from run top-route-10
+
+.. figures from run tile-route-5
+
+.. figures from run handoff-4
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +29,8 @@ neighbours.
    * - die
      - 1,071.36 x 133.92 um (143,476 um2)
    * - tile
-     - 57.672 x 114.210 um, 16 in a row at a pitch of 65.664 um
+     - 57.672 x 114.210 um, 16 in a row at a pitch of 65.664 um, ``u_tile_0`` with its lower
+       left corner at (6.048, 6.480) um
    * - signal pins
      - shapes of 0.024 x 0.192 um on the die edge, on M5 on the north and south edges and on
        M4 on the east edge
@@ -33,6 +38,9 @@ neighbours.
      - M2 to M7, over the tiles on M6 and M7
    * - supply
      - M8 and M9 only, supply pins on M9
+
+The pin order file of the hand-off lists 3,241 signal pins, with 2,882 on the south edge, 193
+on the east edge and 166 on the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +56,7 @@ neighbours.
        codes sit in front of that tile
    * - south
      - ``clk_core``, ``rst_core_n``
-     - in the channel between tiles 7 and 8, 1 um apart
+     - in the channel between tiles 7 and 8, 0.96 um apart, ``clk_core`` to the west
    * - east
      - ``dec_sym[191:0]``, ``dec_valid``
      - spread evenly from south to north
@@ -60,25 +68,28 @@ neighbours.
      - between the scan pins of tiles 7 and 8
 
 The west edge has no pins. The LEF abstract obstructs every routing layer up to M9 outside
-the pins, so chip wiring must go around the block. The neighbour links between tiles and the
-wrap link from tile 15 back to tile 0 stay inside the block and reach no top port.
+the pins, over the whole die except a strip 1.08 um wide along the west edge that holds no
+shape of the block, so chip wiring must go around the block. The neighbour links between tiles
+and the wrap link from tile 15 back to tile 0 stay inside the block and reach no top port.
 
 Supply and IR drop
 ------------------
 
 The block has one supply, ``VDD`` and ``VSS``. Its pins are vertical M9 straps 1.6 um wide
-over the whole die, a ``VDD`` and a ``VSS`` strap 1 um apart every 10.8 um. Under them, pairs
-of horizontal M8 straps 0.544 um wide run every 5.4 um, one pair centred on the tile row. Via
-stacks join M8 to the tiles' M5 straps, which are the tiles' supply pins, and to the top's own
-M5 straps, which feed the M1 and M2 rails of its strips, channels and margins.
+over the whole die, 99 of each net, with a ``VDD`` and a ``VSS`` strap 1 um apart every
+10.8 um. Under them, pairs of horizontal M8 straps 0.544 um wide run every 5.4 um, one pair
+centred on the tile row. Via stacks join M8 to the tiles' M5 straps, which are the tiles'
+supply pins, and to the top's own M5 straps, which feed the M1 and M2 rails of its strips,
+channels and margins.
 
 The static IR-drop limit is 3% per rail, counted from the M9 pins. The drops of the two levels
 add, because the tile's drop is counted from its own M5 pins, so the limit is shared out as in
-the table. Any drop in the chip grid comes on top of the 3%.
+the table. Any drop in the chip grid comes on top of the 3%. Both analyses run at TT (0.7 V)
+on the power of the sustained workload.
 
-.. figures from run signoff-tile-4
+.. figures from run signoff-tile-10
 
-.. figures from run signoff-top-2
+.. figures from run signoff-top-12
 
 .. list-table::
    :header-rows: 1
@@ -86,19 +97,26 @@ the table. Any drop in the chip grid comes on top of the 3%.
    * - level
      - share of the 3%
      - worst static drop
+     - power analysed
      - run
    * - tile, from its M5 pins
      - 1%
-     - 0.19%
-     - signoff-tile-4 (tile-route-2)
+     - 0.18% on ``VDD`` (1.29 mV), 0.17% on ``VSS``
+     - 7.59 mW
+     - signoff-tile-10 (tile-route-5)
    * - top, from the M9 pins to the tiles' M5 pins and the top's cells
      - 2%
-     - 0.74% on ``VDD`` (0.65% at the tiles' centres)
-     - signoff-top-2 (top-route-5)
+     - 0.74% on ``VSS`` (5.16 mV), 0.65% on ``VDD``
+     - 133.8 mW
+     - signoff-top-12 (top-route-10)
 
-Sign-off's power check on top-route-5 gives 231.9 mW at TT: 12.7 mW in the top's cells with the
-sustained workload's activity, and 219.3 mW in the 16 tiles at the 13.7 mW of the tile's own
-bench run each.
+The top's analysis takes each tile's whole current at the tile's centre, where the top's drop
+is 0.48% on ``VSS`` and 0.36% on ``VDD`` (signoff-top-12). These are the figures that add to
+the tile's own drop.
+
+Sign-off's power check gives 133.8 mW at TT with the sustained workload's activity. Of this,
+12.3 mW is in the top's cells and 121.5 mW in the 16 tiles, each counted at the 7.59 mW of the
+tile's own sustained run. Power at SS and FF and glitch power are not measured.
 
 Clocks
 ------
@@ -140,30 +158,66 @@ The hand-off Liberty of each corner carries the mean on its ``clk_core`` pin as 
 ``mean_clock_insertion_early`` and ``mean_clock_insertion_late``. The figure counts from the
 pin and leaves out the delay of whatever drives it, so chip integration adds it to its own
 arrival at the pin. The ``hclk`` pin carries the same attributes, and the AHB-Lite budgets
-count from that mean in the same way.
+count from that mean in the same way. At SS, for example, the comparator bank's capture clock
+must reach its flops 426.9 ps after the edge reaches our ``clk_core`` pin.
 
-The table holds the figures of top-route-5, the latest top with extracted parasitics. They are
-the late arrival with the 5% derate, so they sit above the midway figure that the Liberty
-carries. The release's figures are those of its own hand-off Liberty.
+.. figures from run handoff-4
 
-.. figures from run top-route-5
+.. figures from run signoff-top-12
 
-.. list-table:: Mean ``clk_core`` arrival at the top's registers, from the pin
+.. figures from run make-signoff-4
+
+.. list-table:: Clock arrival from the block's pin, in ps
    :header-rows: 1
+   :widths: 40 16 16 14 14
 
-   * - run
-     - measured as
+   * - figure
+     - run
      - SS
      - TT
      - FF
-   * - top-route-5
-     - ``make flat-clocks``, late arrival with the 5% derate, 3,157 registers
-     - 508.3 ps
+   * - ``mean_clock_insertion`` of ``rxeq_top`` on ``clk_core`` (early, late)
+     - handoff-4
+     - 426.9 (396.6, 457.2)
+     - 330.5 (307.5, 353.5)
+     - 275.7 (256.8, 294.6)
+   * - the same on ``hclk``
+     - handoff-4
+     - 454.0 (422.7, 485.4)
+     - 330.8 (308.5, 353.1)
+     - 258.3 (241.6, 275.1)
+   * - ``mean_clock_insertion`` of ``rxeq_tile`` on ``clk_core``, from the tile's pin
+     - handoff-4
+     - 159.8 (146.7, 173.0)
+     - 119.7 (110.3, 129.2)
+     - 97.6 (90.1, 105.0)
+   * - sign-off's mean ``clk_core`` arrival at the top's registers
+     - signoff-top-12
+     - 434.8
+     - 336.0
+     - 279.8
+   * - ``make flat-clocks``, mean late arrival over all 34,437 ``clk_core`` registers
+     - make-signoff-4
+     - 466.4
      - not measured
-     - 345.7 ps
+     - 303.8
+   * - ``make flat-clocks``, latest register
+     - make-signoff-4
+     - 486.9
+     - not measured
+     - 315.5
+   * - ``make flat-clocks``, skew over all 34,437 registers
+     - make-signoff-4
+     - 68.9
+     - not measured
+     - 45.2
 
-On top-route-5 the latest register arrived 538.7 ps after the pin at SS, and the skew over all
-34,437 ``clk_core`` registers was 75.3 ps at SS and 57.1 ps at FF (``make flat-clocks``).
+Sign-off and ``make flat-clocks`` drive the pin through the SDC's ``BUFx2_ASAP7_75t_R``, so
+their figures include that driver's delay, and ``make flat-clocks`` reports the late arrival
+with the 5% derate. Both therefore sit above the midway figure that the Liberty carries. In the
+same flat session the top's own 3,157 registers arrive at 464.9 ps on average at SS and
+298.3 ps at FF. Sign-off's clocks check holds the top's 1,634 port registers within 19.7 ps
+of the mean at SS and 12.0 ps at FF (signoff-top-12).
 
 Port timing
 -----------
@@ -224,6 +278,67 @@ every output sees 5 fF.
      - in
      - asynchronous
      - one core period from the pin to its synchroniser, bounded inside
+
+.. figures from run handoff-4
+
+The hand-off read-back times the top's netlist and SPEF with these budgets as sign-off does,
+port by port. Its worst slack for each interface in mode ``func`` is:
+
+.. list-table:: Worst port slack in mode ``func``, in ps
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - ports
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``cmp_therm[1439:0]``
+     - 145.4
+     - 109.7
+     - 339.9
+     - 37.5
+   * - ``dac_code[1439:0]``
+     - 155.8
+     - 105.2
+     - 320.3
+     - 47.8
+   * - ``dec_sym[191:0]``, ``dec_valid``
+     - 263.4
+     - 71.6
+     - 344.9
+     - 34.7
+   * - AHB-Lite inputs and ``hresetn``
+     - 551.2
+     - 51.5
+     - 832.6
+     - 20.3
+   * - AHB-Lite outputs
+     - 878.0
+     - 94.5
+     - 1,001.5
+     - 44.7
+   * - ``scan_in[33:0]``, ``scan_out[33:0]``
+     - 160.9
+     - 87.3
+     - 317.6
+     - 28.7
+   * - ``scan_in[34]``, ``scan_out[34]``
+     - 1,686.6
+     - 96.0
+     - 1,831.8
+     - 37.5
+   * - ``rst_core_n``, against its bound of one core period
+     - 829.2
+     - not timed
+     - 865.5
+     - not timed
+
+The views agree with these figures port by port within 1.6 ps at SS and 0.7 ps at FF. The
+AHB-Lite inputs that the slave does not read (``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]``
+and ``ahb_hwdata[31:20]``) and the read-data bits that are always 0 (``ahb_hrdata[24]``,
+``[26]``, ``[27]``, ``[29]`` and ``[31]``) have no timed path. ``scan_en`` is timed in mode
+``shift`` only.
 
 In mode ``shift`` both clocks have a 10 ns period and every port gets 20% of it, 2,000 ps,
 which leaves the block 8,000 ps. In functional operation ``scan_en`` is held low, and the scan
@@ -371,9 +486,7 @@ also the test enable of every clock gate, so gated registers shift as well.
 
 Each clock domain's flops are split into chains by location, and no chain crosses a domain.
 
-.. figures from run tile-route-2
-
-.. figures from run top-route-5
+.. figures from run make-signoff-4
 
 .. list-table::
    :header-rows: 1
@@ -403,10 +516,10 @@ Each clock domain's flops are split into chains by location, and no chain crosse
      - 86
      - as shifted in
 
-The lengths are those of ``make scan-shift`` on the final netlists of tile-route-2 and
-top-route-5, where all 35 chains (34,523 flops) shifted. They follow the netlist, so the
-release run's netlists fix the final figures. The longest chain, 33, sets a load at 1,579
-shift cycles.
+The lengths are those of ``make scan-shift`` in make-signoff-4, on the final netlists of
+tile-route-5 and top-route-10, where all 35 chains (34,523 flops) shifted and returned what was
+shifted in, inverted or not as in the table. The longest chain, 33, sets a load at 1,579 shift
+cycles.
 
 Every scan flop is an SDFH, whose QN drives the next flop's SI. In shift QN = !SI, so every
 stage inverts, and a chain with an odd number of flops returns its input inverted at
@@ -433,8 +546,8 @@ own hand-off views.
        supply layer, supply pins (M5 for the tile, M9 for the top)
    * - Liberty
      - two timing models for each corner of slow (SS, 0.63 V, 100 C), typical (TT) and fast
-       (FF): the late view (``rxeq_tile_slow.lib``) for setup and the early view
-       (``rxeq_tile_slow_early.lib``) for hold. Input checks are timed with the 5% derates, and
+       (FF): the late view (``rxeq_top_slow.lib``) for setup and the early view
+       (``rxeq_top_slow_early.lib``) for hold. Input checks are timed with the 5% derates, and
        each clock pin carries the mean insertion (see `Clock balance`_)
    * - netlist
      - Verilog of each level, the top's with the 16 tile instances, whose netlist is the tile's
@@ -453,17 +566,17 @@ The two views of a corner hold the same cell with the same checks. The early vie
 clock-to-output delays of the shortest paths and the smallest pin capacitances, so it must be
 read for the early analysis only, as in OpenSTA::
 
-    read_liberty -max rxeq_tile_slow.lib
-    read_liberty -min rxeq_tile_slow_early.lib
+    read_liberty -max rxeq_top_slow.lib
+    read_liberty -min rxeq_top_slow_early.lib
 
 The clock-to-output delays are tables over the slew at the clock pin and the load on the
 output, and are taken without the derates, which chip integration applies. Both views are exact
 where the SDC puts the block, with a ``BUFx2_ASAP7_75t_R`` driving every input pin and 5 fF on
 every output. Each input's check values are corrected so that a lumped driver in front of the
 pin's capacitance gives the slack that the same driver gives through the pin's own wire, which
-matters for long input wires (14 fF on the tile's ``scan_in[0]``). The tables carry the slopes
-away from that point. The mean insertion is taken at the slew that this driver gives the clock
-pin.
+matters for long input wires (14 fF on the tile's ``scan_in[0]`` in tile-route-5). The tables
+carry the slopes away from that point. The mean insertion is taken at the slew that this driver
+gives the clock pin.
 
 ``make handoff-check`` reads every view back. It checks that each is present and not empty,
 reads the LEF into OpenROAD, times each level's LEF and Liberty at every corner around one
@@ -471,29 +584,60 @@ instance against a session of the netlist and SPEF with the committed ``func`` c
 port by port within 5 ps, checks the GDS for one top cell, no empty cell, the kit's layers and
 cells and, in the top, 16 placements equal to the tile's own GDS, and checks the pin order
 against the LEF and the register-file report for its verdict. It must also refuse seven bad
-copies of the tile's views, among them the early and the late view swapped.
+copies of the tile's views, among them the early and the late view swapped. For each level it
+also holds the views' worst port slacks, within the same 5 ps, to those of the level's sign-off
+report of the same database.
 
-``make handoff`` has not been run on a top layout of this flow, since none has finished
-detailed routing yet. The release run will write and read back the first.
+.. figures from run handoff-4
 
-.. figures from run tile-route-1
+In handoff-4 both levels' views were written from the release layouts and read back, and all
+20 checks of the read-back passed:
 
-.. figures from run top-route-4
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
 
-.. figures from run tile-route-3
+   * - check
+     - ``rxeq_tile``
+     - ``rxeq_top``
+   * - port timing, largest gap between view and netlist at SS, TT and FF
+     - 1.9, 1.3 and 1.8 ps over 496 port slacks
+     - 1.6, 0.7 and 0.7 ps over 6,424 port slacks
+   * - worst output slack at SS, view against sign-off
+     - setup 68.8 and 68.9 ps, hold 95.7 and 95.9 ps
+     - setup 155.1 and 153.5 ps, hold 69.9 and 68.9 ps
+   * - GDS
+     - one top cell, 207 kit cells, each drawn as in the kit
+     - one top cell, the tile placed 16 times and equal to the tile's own GDS, 225 kit cells,
+       each drawn as in the kit
+   * - pin order
+     - 250 pins, each on its LEF shape and edge
+     - 3,241 pins, each on its LEF shape and edge
+   * - register-file report
+     - worst setup 136.1 ps at SS and worst hold 31.3 ps at FF, ``RF TIMING PASS``
+     -
+   * - bad copies of the tile's views
+     - all seven refused
+     -
 
-The view scripts and the read-back were first tried on tile-route-1 and top-route-4 with the
-views written by hand (the hand-off record among the run records). That read-back found the
-views optimistic in output hold by up to 17.8 ps in the tile and 42 ps in the top, because
-each arc held one delay from the late analysis. The early views fix this. The tile's views of
-the frozen layout now agree with its netlist within 1.9 ps on every port slack at every corner
-(the second read-back in the same record). These misses remain:
+``rst_core_n`` is left out of the top's comparison. The SDC bounds it to its synchroniser with
+``set_max_delay -ignore_clock_latency``, which a view can only carry as a setup check against
+the clock pin, so the view reads 1,261.6 ps of slack where the netlist reads 829.2 ps at SS.
+The hand-off SDC carries the bound itself.
 
-- The top's early and late views have not been written or read back, since no routed top
-  exists. Input-to-output arcs, if the top has any, keep their late delay in the early view.
-- The top's GDS drew every kit cell that the tile uses twice, once from the kit and once from
-  the tile's GDS. The top's GDS merge now reads a copy of the tile's GDS with the kit cells left
-  empty, which no read-back has checked yet.
+The read-back does not check the following:
 
-The ``shift`` timing of the views, the SPEF at other corners and the netlist's function are not
-checked by the read-back.
+- timing in mode ``shift``, whose SDC is only checked for presence
+- the SPEF at corners other than the one of the kit's extraction rules, since one SPEF a level
+  is handed over and read at every corner
+- the netlist's function (no equivalence run), and the LEF against the GDS beyond the pin
+  order and the timing sessions (pin shapes and labels)
+- DRC and LVS of the hand-off GDS, which is a copy of the layout that sign-off checks
+- the register-file report beyond its verdict lines
+- the internal power in the Liberty views
+
+The top's Liberty files are not repeatable byte for byte. The two clocks' timing groups of
+``scan_en`` came out in the other order in handoff-4 than in handoff-3, with the same content.
+
+Neither level's views have an input-to-output arc. The writer would keep the late delay of such
+an arc in the early view.

@@ -435,6 +435,42 @@ standard-cell area, tiles excluded at the top.
      -
      -
      -
+   * - make-signoff-4
+     - both
+     - ``make signoff`` from a fresh clone of 57920a7 into an empty build folder, 8 threads
+       (the release run; layouts tile-route-5 and top-route-10, sign-offs signoff-tile-10 and
+       signoff-top-12)
+     - SIGNOFF PASS on both levels (tile 27, top 30 passed, record within 2%); scan shift, flat
+       timing, flat clocks, targets and four-state pass; 3 hours 15 minutes, the target ends
+       without error
+     - +7.5, +8.6
+     - 0
+     - +4.5, +4.9
+     - 0
+     - 0 deck
+     - 3,755.5, 3,247.5
+   * - release-check-2
+     - both
+     - make-signoff-4's layouts
+     - ``signoff run --release`` on each level: SIGNOFF PASS on both (tile 27, top 30 passed,
+       nothing open)
+     - +7.5, +8.6
+     - 0
+     - +4.5, +4.9
+     - 0
+     - 0 deck
+     -
+   * - handoff-4
+     - both
+     - make-signoff-4's layouts
+     - ``make tile-handoff``, ``make top-handoff`` and ``make handoff-check`` with both sign-off
+       reports: 20 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
 
 The records: :doc:`placement` (the placement runs of both levels), :doc:`sizing` (the choice
 of ``NUM_TAPS``), :doc:`checks` (the project's own checks, each seen to fail once) and

@@ -420,3 +420,40 @@ record above. ``rst_core_n`` stays exempt from the top's comparison, for the rea
 (1,261.6 ps from the view, 829.2 ps from the netlist at SS). The seven bad copies were refused.
 Not checked here: the top's LEF against its layout beyond the pin order and the read-back
 session (sign-off's ``lef`` check is for cells), and the Liberty views' internal power.
+
+The release's views (handoff-4, on make-signoff-4's layouts)
+------------------------------------------------------------
+
+``make tile-handoff`` and ``make top-handoff`` wrote every view of both levels from the
+release layouts, and ``make handoff-check`` with the sign-off reports of signoff-tile-10 and
+signoff-top-12 read them back in 10 minutes::
+
+    rxeq_top slow: 3241 signal pins, 6424 port slacks compared
+    group               view   netlist  worst port                   largest gap  port
+    input setup        146.6     145.4  cmp_therm[139]                       1.2  cmp_therm[534]
+    input hold          51.2      51.5  ahb_hwdata[1]                        1.1  cmp_therm[983]
+    output setup       155.1     155.8  dac_code[799]                        0.7  dec_sym[106]
+    output hold         69.9      71.6  dec_sym[150]                         1.6  dac_code[936]
+    sign-off output hold 68.9 ps, view 69.9 ps
+    sign-off output setup 153.5 ps, view 155.1 ps
+    PORT TIMING rxeq_top slow PASS
+    PASS  top_gds (7 s)
+          rxeq_top: 255 cells, 42 layers, bounding box (0,0;1071.36,133.92)
+          rxeq_tile: 215 child cells, placed 16 times, bounding box (0,0;57.672,114.21)
+          kit cells: 225 used, 225 as the kit draws them
+    PASS  top_pin_order (0 s)
+          rxeq_top: 3241 pins listed, 3241 signal pins in the LEF; south 2882, east 193, north 166
+    handoff: 20 passed, 0 failed
+
+Every read-back log equals that of handoff-3 apart from folder names, and so do the views,
+with two exceptions. The SPEF and GDS carry their date. The top's six Liberty files hold the
+same lines in another order: ``scan_en`` has setup and hold arcs to both ``clk_core`` and
+``hclk``, and the writer gave the two clocks' groups in the other order this time. The files
+sorted line by line are equal, and so are the four timing groups of ``scan_en`` compared as
+sets. The writer does not fix that order, so the top's Liberty is not repeatable byte for byte.
+This is open. ``rst_core_n`` stays exempt from the top's comparison as before (1,261.6 ps from
+the view, 829.2 ps from the netlist at SS).
+
+Not checked here: the views' timing in mode ``shift`` beyond the SDC being present, the SPEF at
+other corners, the netlist's function, the top's LEF against its layout beyond the pin order
+and the read-back session, and the Liberty views' internal power.

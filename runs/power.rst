@@ -11,9 +11,9 @@ from the simulation (100% annotated at both levels), clock pins included, and gl
 counted. The top counts each tile at its own run's power.
 
 The tables below were written by ``make power-report`` (``flow/scripts/power_by_unit.py``) from
-sign-off's instance tables. The tile's are from signoff-tile-8 on tile-route-3, the top's from
-signoff-top-finish-8c, the whole sign-off of top-route-8c's routed layout before its ECO
-stage. The top's netlist is flat, so its logic cells with generated names belong to no unit by
+sign-off's instance tables. The tile's are from signoff-tile-10 on tile-route-5, the top's from
+signoff-top-12 on top-route-10, the two sign-off runs of make-signoff-4 (the release's
+``make signoff`` from a clean checkout), each on its level's layout after the ECO stage. The top's netlist is flat, so its logic cells with generated names belong to no unit by
 name, while its registers, clock gates and named cells do.
 
 .. list-table:: Levels at TT
@@ -30,7 +30,7 @@ name, while its registers, clock gates and named cells do.
    * - ``rxeq_top``
      - 133.76 mW, of which 121.50 mW in the 16 tiles and 12.26 mW in the top's cells
      - 11,743 ns
-     - 0.71% (4.95 mV), within the top's 2%
+     - 0.74% (5.16 mV, on ``VSS``), within the top's 2%
 
 .. list-table:: ``rxeq_tile`` by unit
    :header-rows: 1
@@ -93,10 +93,10 @@ name, while its registers, clock gates and named cells do.
      - 90.8%
    * - clock tree (trunk, taps and register trees)
      - 853
-     - 4.639
+     - 4.645
      - 3.5%
    * - timing repair buffers
-     - 6,676
+     - 6,697
      - 3.712
      - 2.8%
    * - ``u_decision_bus``
@@ -134,5 +134,8 @@ drives thermometer codes of four PAM4 levels where ``basic`` drives random therm
 traced the difference further. The top's total fell from 231.9 mW (signoff-top-2) to 133.8 mW
 with it. The top's timing repair buffers take more power than any of its own units.
 
-Not covered: glitch power (the simulation has no cell delays), power at SS and FF, and the
-power of the ECO stage's result, which changed three cells.
+Against the earlier tables from signoff-top-finish-8c, two groups of the top changed: the
+clock tree from 4.639 to 4.645 mW and the timing repair buffers from 6,676 to 6,697 cells at
+the same 3.712 mW. We have not traced these differences. The total is 133.76 mW in both.
+
+Not covered: glitch power (the simulation has no cell delays) and power at SS and FF.

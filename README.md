@@ -8,32 +8,35 @@ comparator DAC codes and a sign-sign LMS loop adapts the FFE. It is built as 16 
 (`rxeq_tile`, six phases each) in one row and a top level (`rxeq_top`) with the AHB-Lite slave,
 the clock-domain bridge, the engine, the DAC code bank and the decision bus.
 
-![Routed top level (top-route-8c, whose layout top-route-9 rebuilt): 16 tiles in a row on the south edge with their units in colour, the DAC bank along the south strip, the control logic in the north strip; legend of the unit colours below the layout](runs/rxeq_top_routed.png)
+![Routed top level (top-route-8c, whose layout the rebuilds top-route-9 and top-route-10 gave again): 16 tiles in a row on the south edge with their units in colour, the DAC bank along the south strip, the control logic in the north strip; legend of the unit colours below the layout](runs/rxeq_top_routed.png)
 
-**Status: both levels signed off; release 1.0 not yet made.** Both levels were rebuilt from
-an empty build folder by `make signoff` (flow of 406c418, 8 threads; 2 hours 19 minutes from
-synthesis to the top's ECO stage), with the top's ECO stage rerun on the code of 89ef242. The
-tile passes (SIGNOFF PASS, signoff-tile-9) and so does the top (SIGNOFF PASS, signoff-top-11,
-its figures recorded): setup +8.6 ps at SS, hold +4.9 ps at FF, no slew pin over 320 ps (worst
-314.1 ps), DRC clean on the windows the deck drew and LVS clean, IR drop 0.74%, 133.8 mW on the
-sustained workload. The layouts are those of tile-route-3 and top-route-8c again (the picture
-above), and the top's ECO stage is metal-free: 16 threshold-voltage swaps, and the last slew
-pin's driver (`place12887`, on a 159 um decision-bus wire) resized from `BUFx3` to `BUFx4` in
-place, with no wire changed. On these layouts flat timing passes (+7.5 ps), the clock's
-insertion is at most 486.9 ps and its skew 68.9 ps at SS, and scan shift, the targets and the
-four-state run pass. `signoff/pending` is empty.
+**Status: both levels signed off; release 1.0 (tag `v1.0`).** `make signoff` from a fresh
+clone of 57920a7 into an empty build folder (make-signoff-4, 8 threads) built both levels to
+GDS and through the top's ECO stage in 2 hours 12 minutes, and then passed both sign-offs: the
+tile (SIGNOFF PASS, signoff-tile-10, 27 checks passed) and the top (SIGNOFF PASS, signoff-top-12, 30 passed, its
+figures within the recorded ones). The top closes at setup +8.6 ps at SS and hold +4.9 ps at FF,
+with no slew pin over 320 ps (worst 314.1 ps), DRC clean on the windows the deck drew, LVS
+clean, IR drop 0.74% and 133.8 mW on the sustained workload. Its ECO stage is metal-free: 16
+threshold-voltage swaps, and the last slew pin's driver (`place12887`, on a 159 um decision-bus
+wire) resized from `BUFx3` to `BUFx4` in place, with no wire changed. On these layouts flat
+timing passes (+7.5 ps), the clock's insertion is at most 486.9 ps and its skew 68.9 ps at SS,
+and scan shift, the targets and the four-state run pass. `signoff run --release` passes on both
+levels with nothing open (release-check-2), and `make handoff` wrote every view of both levels,
+which `make handoff-check` read back (handoff-4). `signoff/pending` is empty. The release's layouts
+(tile-route-5 and top-route-10) are those of the previous rebuild again (tile-route-4 and
+top-route-9, which rebuilt tile-route-3 and top-route-8c), the same to the byte in their final
+DEF and netlist (the picture above).
 
-Sign-off's DRC draws 303 of the top's 1,512 windows; the resized cell lies in none of the default
-draw, and a partial DRC run with `--seed 5`, which draws it, passes; on the routed tile the move
-passed sign-off's DRC and LVS on 40 resized cells (`make eco-resize-trial`).
+Sign-off's DRC draws 303 of the top's 1,512 windows. The resized cell lies in none of the
+default draw, and a partial DRC run with `--seed 5`, which draws it, passes on the same layout
+(signoff-top-drc-seed5). On the routed tile
+the same move passed sign-off's DRC and LVS on 40 resized cells (`make eco-resize-trial`).
 
-`make signoff` on that build, with every stage current, then passed both sign-offs and all
-its checks (make-signoff-3), and `signoff run --release` passes on both levels (release-check-1).
-
-Open: the rebuild's own `make signoff` was stopped after the top's ECO stage to renew the top's
-recorded figures, so one uninterrupted `make signoff` from a clean checkout of the release
-commit, a "Release 1.0" section in this README and tag `v1.0` remain. The top's
-hand-off views are now written; their read-back is in `runs/handoff.rst`. See
+Open weaknesses, none of them a target: the ECO stage's drive-up repeats two helpers of the
+timing repair script, its setup trial judges only the endpoint it aims at, its tap tolerance
+is fixed and it scans every instance for each candidate; the top's view
+writer repeats the list of data inputs of the view timing script; `rst_core_n` is left out of
+the top's port comparison in the hand-off read-back (see the integration notes). See
 `runs/closure.rst` and `runs/README.rst` for the runs.
 
 **RTL freeze:** the RTL is frozen at commit 67862a6, the last change under `rtl/` (declared with
@@ -42,44 +45,60 @@ needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets
 
-Figures from the rebuild of both levels from an empty build folder: the tile (its layout is
-tile-route-3's again) in run signoff-tile-9, and the top (top-route-8c's layout again, with its
-metal-free ECO stage) in run signoff-top-11, with the project's checks on the same layouts; the
-flow as of commit 89ef242. The runs are listed in `runs/README.rst`.
+Figures from the release run make-signoff-4, `make signoff` from a clean checkout of commit
+57920a7 into an empty build folder: the tile in its sign-off run signoff-tile-10, the top in
+signoff-top-12, and the project's checks on the same layouts. The runs are listed in
+`runs/README.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 96 symbols a cycle | 96 | top bench `workload`, signoff `bench` |
 | capture to decision bus | at most 14 cycles | 11 | top bench `workload` |
-| arithmetic | bit-exact against the reference model | every compared cycle matches in the bench runs, on RTL and on both final netlists | signoff-tile-9, signoff-top-11 `bench`, `gatesim` |
+| arithmetic | bit-exact against the reference model | every compared cycle matches in the bench runs, on RTL and on both final netlists | signoff-tile-10, signoff-top-12 `bench`, `gatesim` |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 99.3% | signoff `coverage`, in CI |
 | mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 20 of 20; top 30 of 30, 19 of 20 | signoff `mutants` |
-| `clk_core` setup at SS with OCV and 27 ps uncertainty | 0 ps | tile +7.5 ps; top +8.6 ps; flat +7.5 ps (flat and hierarchical within 1.1 ps; FLAT TIMING PASS) | signoff-tile-9, signoff-top-11, `make flat-timing` |
-| hold at FF, 8 ps uncertainty | 0 ps | tile +4.5 ps; top +4.9 ps; flat +6.6 ps | signoff-tile-9, signoff-top-11, `make flat-timing` |
-| shift mode | met | met at both levels | signoff-tile-9, signoff-top-11 |
+| `clk_core` setup at SS with OCV and 27 ps uncertainty | 0 ps | tile +7.5 ps; top +8.6 ps; flat +7.5 ps (flat and hierarchical within 1.1 ps; FLAT TIMING PASS) | signoff-tile-10, signoff-top-12, `make flat-timing` |
+| hold at FF, 8 ps uncertainty | 0 ps | tile +4.5 ps; top +4.9 ps; flat +6.6 ps | signoff-tile-10, signoff-top-12, `make flat-timing` |
+| shift mode | met | met at both levels | signoff-tile-10, signoff-top-12 |
 | `cmp_therm` input delay | 360 ps | in the SDC | signoff `sdc`, `slack` |
-| `dac_code` output delay | 400 ps | in the SDC | signoff-top-11 `sdc` |
-| decision bus output delay | 450 ps | in the SDC | signoff-top-11 `sdc` |
-| AHB-Lite in and out | 1.35 ns | in the SDC | signoff-top-11 `sdc` |
+| `dac_code` output delay | 400 ps | in the SDC | signoff-top-12 `sdc` |
+| decision bus output delay | 450 ps | in the SDC | signoff-top-12 `sdc` |
+| AHB-Lite in and out | 1.35 ns | in the SDC | signoff-top-12 `sdc` |
 | clock insertion, pin to any flop | at most 600 ps | 486.9 ps at SS, 315.5 ps at FF | `make flat-clocks` |
-| `clk_core` skew | 100 ps | 68.9 ps at SS and 45.2 ps at FF over all 34,437 registers; inside one tile 21.8 ps; top port registers 19.7 ps from the mean at SS | `make flat-clocks`, signoff-top-11 `clocks` |
-| clock slew at TT | 60 ps | tile 37.5 ps; top 28.2 ps | signoff-tile-9, signoff-top-11 `clocks` |
-| slew at SS | 320 ps | tile 259.7 ps; top 314.1 ps (the last pin over, place12886/A, met by the ECO stage's drive-up in place) | signoff-tile-9, signoff-top-11 `electrical` |
-| SLVT share | at most 28% of cells | tile 7.0%, top 0.4%, whole 6.7% | `make targets` |
+| `clk_core` skew | 100 ps | 68.9 ps at SS and 45.2 ps at FF over all 34,437 registers; inside one tile 21.8 ps; top port registers 19.7 ps from the mean at SS | `make flat-clocks`, signoff-top-12 `clocks` |
+| clock slew at TT | 60 ps | tile 37.5 ps; top 28.2 ps | signoff-tile-10, signoff-top-12 `clocks` |
+| slew at SS | 320 ps | tile 259.7 ps; top 314.1 ps (the last pin over, place12886/A, met by the ECO stage's drive-up in place) | signoff-tile-10, signoff-top-12 `electrical` |
+| SLVT share | at most 28% of cells | tile 7.0%, top 0.5%, whole 6.7% | `make targets` |
 | tile utilization | 58% | 58.7% (3,755.5 um2 of cells in a 6,402.3 um2 core) | `make targets` |
 | channels between tiles | at most 10 um | 7.992 um | `make targets` |
-| static IR drop | 3% (1% tile, 2% top) | tile 0.18%, top 0.74% | signoff-tile-9, signoff-top-11 |
+| static IR drop | 3% (1% tile, 2% top) | tile 0.18%, top 0.74% | signoff-tile-10, signoff-top-12 |
 | register file increment and read paths | met with no exception, slack per corner reported | worst setup +136.1 ps (SS), worst hold +31.3 ps (FF) | `make targets` |
 | scan | full scan, every chain shifts | 2 tile chains, 35 top chains, all shift on the routed netlists | `make scan-shift` |
-| power | sustained workload | tile 7.59 mW, top 133.8 mW with its 16 tiles at TT, by unit in `runs/power.rst` | signoff-tile-9, signoff-top-11 `power` |
-| DRC and LVS | no class of error beyond a stock block's | clean at both levels on the windows the deck drew (tile 36 of 72, top 303 of 1,512); LVS traced clean on both | signoff-tile-9, signoff-top-11 `drc`, `lvs` |
-| tile size | about 26,000 cells | 26,726 synthesized, 30,258 placed | signoff-tile-9 |
-| top size | about 14,000 cells | 16,873 synthesized, 24,993 placed; 412,964 cells in all | signoff-top-finish-8c |
-| outline | 8:1, tiles in one row on the south edge, at most 145,800 um2 | 1,071.36 x 133.92 um (143,476 um2), tile 57.672 x 114.210 um | signoff-top-11 |
+| power | sustained workload | tile 7.59 mW, top 133.8 mW with its 16 tiles at TT, by unit in `runs/power.rst` | signoff-tile-10, signoff-top-12 `power` |
+| DRC and LVS | no class of error beyond a stock block's | clean at both levels on the windows the deck drew (tile 36 of 72, top 303 of 1,512); LVS traced clean on both | signoff-tile-10, signoff-top-12 `drc`, `lvs` |
+| tile size | about 26,000 cells | 26,726 synthesized, 30,258 placed | signoff-tile-10 |
+| top size | about 14,000 cells | 16,873 synthesized, 24,993 placed; 412,964 cells in all | signoff-top-12 |
+| outline | 8:1, tiles in one row on the south edge, at most 145,800 um2 | 1,071.36 x 133.92 um (143,476 um2), tile 57.672 x 114.210 um | signoff-top-12 |
 
 Each open item is listed in `signoff/pending`. The runs are recorded in `runs/`. One top
 mutant survives sign-off's draw: it sits behind a 16-bit visit count that no bench run can fill
 within the bench's 40 s. The sequencer's own test in CI catches it (see the verification plan).
+
+## Release 1.0
+
+Release 1.0 is tag `v1.0`, the commit that adds this section. Its RTL, constraints, flow and
+sign-off configuration are those of 57920a7, on which the release runs ran. The commits between
+add the sequencer's test, the release's figures in the documents and run records, and nothing
+that a flow stage or a sign-off run reads, so `make signoff` at the tag finds every stage of
+make-signoff-4's build current.
+
+| run | what | result |
+|---|---|---|
+| make-signoff-4 | `make signoff` from a fresh clone of 57920a7 into an empty build folder, 8 threads | SIGNOFF PASS on both levels (signoff-tile-10, 27 passed; signoff-top-12, 30 passed); scan shift, flat timing, flat clocks, targets and four-state pass; 3 hours 15 minutes |
+| release-check-2 | `signoff run --release` on both levels of that build | SIGNOFF PASS on both, nothing open |
+| handoff-4 | `make handoff` and `make handoff-check` on that build, against both sign-off reports | every view of both levels written, 20 read-back checks passed |
+
+The records are in `runs/closure.rst` (Release 1.0) and `runs/handoff.rst`.
 
 ## Building and testing
 
@@ -97,7 +116,8 @@ endpoints, constraints that match nothing, unconnected supplies, floorplan and s
 and runs `signoff run --early` on the tile's placed database and on the top's netlist,
 synthesized against views of the placed tile.
 
-`make signoff` builds both levels from a clean checkout to GDS (2 hours 19 minutes at 8 threads in the rebuild of this pass, then about 40 minutes of sign-off and 15 of checks), runs
+`make signoff` builds both levels from a clean checkout to GDS (2 hours 12 minutes at 8 threads in
+make-signoff-4, then about 50 minutes of sign-off and 13 of checks), runs
 `signoff run` on the tile and then the top, and then the project's own checks: `make
 scan-shift` (every scan chain of both final netlists shifted in Icarus), `make flat-timing`
 and `make flat-clocks` (the top with its 16 tiles as netlists in OpenSTA, at SS and FF in both
@@ -108,8 +128,7 @@ floorplan chapter). The flow's stages can also be run one at a time (`make tile-
 top-cts` and so on). `make handoff` writes the hand-off views of both levels (GDS, LEF, Liberty
 by corner with the mean clock insertion, netlist, SPEF, SDC by mode, pin order and the
 register-file timing report) to `build/handoff/`, and `make handoff-check` reads each of them
-back; its first run, on the previous pass's databases, failed on misses of the views that are
-listed in `runs/handoff.rst`. Between routing and sign-off each level goes through an ECO stage
+back (20 checks, all passed in handoff-4, see `runs/handoff.rst`). Between routing and sign-off each level goes through an ECO stage
 (`make tile-eco`, `make top-eco`, part of `make signoff`): a partial `signoff run --only slack`
 times the routed layout, `flow/scripts/eco.tcl` repairs only if its own session reads the same
 worst slack within 3 ps, and the layout under sign-off is its result. The top's round is
