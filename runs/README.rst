@@ -471,6 +471,18 @@ standard-cell area, tiles excluded at the top.
      -
      -
      -
+   * - make-signoff-5
+     - both
+     - ``make signoff`` in a clean checkout of 9fbd7d7 (tag ``v1.0``) on make-signoff-4's build
+       folder
+     - every flow stage of both levels up to date; SIGNOFF PASS on both levels (tile 27, top 30
+       passed) and every project check passes, as in make-signoff-4; 57 minutes
+     - +7.5, +8.6
+     - 0
+     - +4.5, +4.9
+     - 0
+     - 0 deck
+     - 3,755.5, 3,247.5
 
 The records: :doc:`placement` (the placement runs of both levels), :doc:`sizing` (the choice
 of ``NUM_TAPS``), :doc:`checks` (the project's own checks, each seen to fail once) and

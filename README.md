@@ -86,7 +86,7 @@ within the bench's 40 s. The sequencer's own test in CI catches it (see the veri
 
 ## Release 1.0
 
-Release 1.0 is tag `v1.0`, the commit that adds this section. Its RTL, constraints, flow and
+Release 1.0 is tag `v1.0` on 9fbd7d7, the commit that added this section. Its RTL, constraints, flow and
 sign-off configuration are those of 57920a7, on which the release runs ran. The commits between
 add the sequencer's test, the release's figures in the documents and run records, and nothing
 that a flow stage or a sign-off run reads, so `make signoff` at the tag finds every stage of
@@ -97,6 +97,7 @@ make-signoff-4's build current.
 | make-signoff-4 | `make signoff` from a fresh clone of 57920a7 into an empty build folder, 8 threads | SIGNOFF PASS on both levels (signoff-tile-10, 27 passed; signoff-top-12, 30 passed); scan shift, flat timing, flat clocks, targets and four-state pass; 3 hours 15 minutes |
 | release-check-2 | `signoff run --release` on both levels of that build | SIGNOFF PASS on both, nothing open |
 | handoff-4 | `make handoff` and `make handoff-check` on that build, against both sign-off reports | every view of both levels written, 20 read-back checks passed |
+| make-signoff-5 | `make signoff` in a clean checkout of the tagged commit 9fbd7d7, on make-signoff-4's build folder (run after the tag) | every flow stage up to date; SIGNOFF PASS on both levels and every check passes again, 57 minutes |
 
 The records are in `runs/closure.rst` (Release 1.0) and `runs/handoff.rst`.
 
