@@ -36,7 +36,9 @@ Open weaknesses, none of them a target: the ECO stage's drive-up repeats two hel
 timing repair script, its setup trial judges only the endpoint it aims at, its tap tolerance
 is fixed and it scans every instance for each candidate; the top's view
 writer repeats the list of data inputs of the view timing script; `rst_core_n` is left out of
-the top's port comparison in the hand-off read-back (see the integration notes). See
+the top's port comparison in the hand-off read-back, and the top's Liberty views are not
+repeatable byte for byte, since the order of `scan_en`'s timing groups for its two clocks can
+change between runs (see the integration notes). See
 `runs/closure.rst` and `runs/README.rst` for the runs.
 
 **RTL freeze:** the RTL is frozen at commit 67862a6, the last change under `rtl/` (declared with
