@@ -10,36 +10,35 @@ the clock-domain bridge, the engine, the DAC code bank and the decision bus.
 
 ![Routed top level (top-route-8c, whose layout the rebuilds top-route-9 and top-route-10 gave again): 16 tiles in a row on the south edge with their units in colour, the DAC bank along the south strip, the control logic in the north strip; legend of the unit colours below the layout](runs/rxeq_top_routed.png)
 
-**Status: both levels signed off; release 1.0 (tag `v1.0`).** `make signoff` from a fresh
-clone of 57920a7 into an empty build folder (make-signoff-4, 8 threads) built both levels to
-GDS and through the top's ECO stage in 2 hours 12 minutes, and then passed both sign-offs: the
-tile (SIGNOFF PASS, signoff-tile-10, 27 checks passed) and the top (SIGNOFF PASS, signoff-top-12, 30 passed, its
-figures within the recorded ones). The top closes at setup +8.6 ps at SS and hold +4.9 ps at FF,
-with no slew pin over 320 ps (worst 314.1 ps), DRC clean on the windows the deck drew, LVS
-clean, IR drop 0.74% and 133.8 mW on the sustained workload. Its ECO stage is metal-free: 16
-threshold-voltage swaps, and the last slew pin's driver (`place12887`, on a 159 um decision-bus
-wire) resized from `BUFx3` to `BUFx4` in place, with no wire changed. On these layouts flat
-timing passes (+7.5 ps), the clock's insertion is at most 486.9 ps and its skew 68.9 ps at SS,
-and scan shift, the targets and the four-state run pass. `signoff run --release` passes on both
-levels with nothing open (release-check-2), and `make handoff` wrote every view of both levels,
-which `make handoff-check` read back (handoff-4). `signoff/pending` is empty. The release's layouts
-(tile-route-5 and top-route-10) are those of the previous rebuild again (tile-route-4 and
-top-route-9, which rebuilt tile-route-3 and top-route-8c), the same to the byte in their final
-DEF and netlist (the picture above).
+**Status: both levels signed off; release 1.0 (tag `v1.0`).** `make signoff` from a fresh clone
+of 57920a7 into an empty build folder (make-signoff-4, 8 threads) built both levels to GDS and
+through the top's ECO stage in 2 hours 12 minutes, and then passed both sign-offs: the tile
+(SIGNOFF PASS, signoff-tile-10, 27 checks passed) and the top (SIGNOFF PASS, signoff-top-12, 30
+passed, its figures within the recorded ones). The top closes at setup +8.6 ps at SS and hold
++4.9 ps at FF, with no slew pin over 320 ps (worst 314.1 ps), DRC clean on the windows the deck
+drew, LVS clean, IR drop 0.74% and 133.8 mW on the sustained workload. Its ECO stage is
+metal-free: 16 threshold-voltage swaps, and the last slew pin's driver (`place12887`, on a 159
+um decision-bus wire) resized from `BUFx3` to `BUFx4` in place, with no wire changed. On these
+layouts flat timing passes (+7.5 ps), the clock's insertion is at most 486.9 ps and its skew
+68.9 ps at SS, and scan shift, the targets and the four-state run pass. `signoff run --release`
+passes on both levels with nothing open (release-check-2), and `make handoff` wrote every view
+of both levels, which `make handoff-check` read back (handoff-4). `signoff/pending` is empty.
+The release's layouts (tile-route-5 and top-route-10) are those of the previous rebuild again
+(tile-route-4 and top-route-9, which rebuilt tile-route-3 and top-route-8c), the same to the
+byte in their final DEF and netlist (the picture above).
 
 Sign-off's DRC draws 303 of the top's 1,512 windows. The resized cell lies in none of the
 default draw, and a partial DRC run with `--seed 5`, which draws it, passes on the same layout
-(signoff-top-drc-seed5). On the routed tile
-the same move passed sign-off's DRC and LVS on 40 resized cells (`make eco-resize-trial`).
+(signoff-top-drc-seed5). On the routed tile the same move passed sign-off's DRC and LVS on 40
+resized cells (`make eco-resize-trial`).
 
 Open weaknesses, none of them a target: the ECO stage's drive-up repeats two helpers of the
-timing repair script, its setup trial judges only the endpoint it aims at, its tap tolerance
-is fixed and it scans every instance for each candidate; the top's view
-writer repeats the list of data inputs of the view timing script; `rst_core_n` is left out of
-the top's port comparison in the hand-off read-back, and the top's Liberty views are not
-repeatable byte for byte, since the order of `scan_en`'s timing groups for its two clocks can
-change between runs (see the integration notes). See
-`runs/closure.rst` and `runs/README.rst` for the runs.
+timing repair script, its setup trial judges only the endpoint it aims at, its tap tolerance is
+fixed and it scans every instance for each candidate; the top's view writer repeats the list of
+data inputs of the view timing script; `rst_core_n` is left out of the top's port comparison in
+the hand-off read-back, and the top's Liberty views are not repeatable byte for byte, since the
+order of `scan_en`'s timing groups for its two clocks can change between runs (see the
+integration notes). See `runs/closure.rst` and `runs/README.rst` for the runs.
 
 **RTL freeze:** the RTL is frozen at commit 67862a6, the last change under `rtl/` (declared with
 the first whole sign-off run, and coverage has been in CI since). From there on an RTL change
@@ -88,11 +87,11 @@ within the bench's 40 s. The sequencer's own test in CI catches it (see the veri
 
 ## Release 1.0
 
-Release 1.0 is tag `v1.0` on 9fbd7d7, the commit that added this section. Its RTL, constraints, flow and
-sign-off configuration are those of 57920a7, on which the release runs ran. The commits between
-add the sequencer's test, the release's figures in the documents and run records, and nothing
-that a flow stage or a sign-off run reads, so `make signoff` at the tag finds every stage of
-make-signoff-4's build current.
+Release 1.0 is tag `v1.0` on 9fbd7d7, the commit that added this section. Its RTL, constraints,
+flow and sign-off configuration are those of 57920a7, on which the release runs ran. The commits
+between add the sequencer's test, the release's figures in the documents and run records, and
+nothing that a flow stage or a sign-off run reads, so `make signoff` at the tag finds every
+stage of make-signoff-4's build current.
 
 | run | what | result |
 |---|---|---|
@@ -111,34 +110,35 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's unit tests, checks that the committed bench vectors equal what the model
 writes, runs the bridge test (`tests/bridge`, the AHB slave and bridge at ten clock phases with
-a synchroniser that resolves late at random), the sequencer's test (`tests/sequencer`, the
-turn rules in Verilator, LMS turns past 65,535 visits included) and the four-state run (`tests/four_state`, no
-output unknown after reset), runs `signoff run --only lock,design,bench,mutants,coverage` on
-both levels, takes the tile through global placement with the flow's own checks (unconstrained
-endpoints, constraints that match nothing, unconnected supplies, floorplan and scan targets),
-and runs `signoff run --early` on the tile's placed database and on the top's netlist,
-synthesized against views of the placed tile.
+a synchroniser that resolves late at random), the sequencer's test (`tests/sequencer`, the turn
+rules in Verilator, LMS turns past 65,535 visits included) and the four-state run
+(`tests/four_state`, no output unknown after reset), runs `signoff run --only
+lock,design,bench,mutants,coverage` on both levels, takes the tile through global placement with
+the flow's own checks (unconstrained endpoints, constraints that match nothing, unconnected
+supplies, floorplan and scan targets), and runs `signoff run --early` on the tile's placed
+database and on the top's netlist, synthesized against views of the placed tile.
 
-`make signoff` builds both levels from a clean checkout to GDS (2 hours 12 minutes at 8 threads in
-make-signoff-4, then about 50 minutes of sign-off and 13 of checks), runs
-`signoff run` on the tile and then the top, and then the project's own checks: `make
-scan-shift` (every scan chain of both final netlists shifted in Icarus), `make flat-timing`
-and `make flat-clocks` (the top with its 16 tiles as netlists in OpenSTA, at SS and FF in both
-modes, and insertion and skew over every `clk_core` register, by tile and by top unit), `make
-targets` (tile utilization, channels, SLVT share, register-file slack) and `make four-state`.
-Each flow stage reruns only when the content of a file it reads changes (stage stamps, see the
-floorplan chapter). The flow's stages can also be run one at a time (`make tile-place`, `make
-top-cts` and so on). `make handoff` writes the hand-off views of both levels (GDS, LEF, Liberty
-by corner with the mean clock insertion, netlist, SPEF, SDC by mode, pin order and the
-register-file timing report) to `build/handoff/`, and `make handoff-check` reads each of them
-back (20 checks, all passed in handoff-4, see `runs/handoff.rst`). Between routing and sign-off each level goes through an ECO stage
-(`make tile-eco`, `make top-eco`, part of `make signoff`): a partial `signoff run --only slack`
-times the routed layout, `flow/scripts/eco.tcl` repairs only if its own session reads the same
-worst slack within 3 ps, and the layout under sign-off is its result. The top's round is
-metal-free (`flow/scripts/eco_swap.tcl`): threshold-voltage swaps, and a larger drive in place of
-a buffer or inverter where only fill cells sit in the added sites and every wire landing stays
-on its pin; `make eco-resize-trial` tries that move on the routed tile and runs sign-off's DRC
-and LVS on the result. `python3 model/gen_cases.py` writes the bench vectors in `tests/cases/`.
+`make signoff` builds both levels from a clean checkout to GDS (2 hours 12 minutes at 8 threads
+in make-signoff-4, then about 50 minutes of sign-off and 13 of checks), runs `signoff run` on
+the tile and then the top, and then the project's own checks: `make scan-shift` (every scan
+chain of both final netlists shifted in Icarus), `make flat-timing` and `make flat-clocks` (the
+top with its 16 tiles as netlists in OpenSTA, at SS and FF in both modes, and insertion and skew
+over every `clk_core` register, by tile and by top unit), `make targets` (tile utilization,
+channels, SLVT share, register-file slack) and `make four-state`. Each flow stage reruns only
+when the content of a file it reads changes (stage stamps, see the floorplan chapter). The
+flow's stages can also be run one at a time (`make tile-place`, `make top-cts` and so on). `make
+handoff` writes the hand-off views of both levels (GDS, LEF, Liberty by corner with the mean
+clock insertion, netlist, SPEF, SDC by mode, pin order and the register-file timing report) to
+`build/handoff/`, and `make handoff-check` reads each of them back (20 checks, all passed in
+handoff-4, see `runs/handoff.rst`). Between routing and sign-off each level goes through an ECO
+stage (`make tile-eco`, `make top-eco`, part of `make signoff`): a partial `signoff run --only
+slack` times the routed layout, `flow/scripts/eco.tcl` repairs only if its own session reads the
+same worst slack within 3 ps, and the layout under sign-off is its result. The top's round is
+metal-free (`flow/scripts/eco_swap.tcl`): threshold-voltage swaps, and a larger drive in place
+of a buffer or inverter where only fill cells sit in the added sites and every wire landing
+stays on its pin; `make eco-resize-trial` tries that move on the routed tile and runs sign-off's
+DRC and LVS on the result. `python3 model/gen_cases.py` writes the bench vectors in
+`tests/cases/`.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and
 Yosys (with its built-in slang front end), OpenSTA, KLayout, Verilator 5, Icarus Verilog,
