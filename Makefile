@@ -6,6 +6,27 @@ BUILD ?= $(PROJECT)/build/flow
 # Placement and routing repeat exactly only at one thread count, so it is pinned.
 NUM_CORES ?= 8
 
+# Speed grades
+# The 106.25 GBd grade builds the levels rxeq_tile and rxeq_top, and the 113.4375 GBd grade
+# (GRADE=113g) rxeq_tile_113g and rxeq_top_113g, as an ECO of the first. Each level has its
+# clk_core period in ps, which every tool that reads the SDC gets as CORE_PERIOD_PS.
+GRADE ?=
+ifeq ($(filter-out 113g,$(GRADE)),)
+else
+$(error GRADE is empty for 106.25 GBd or 113g for 113.4375 GBd, not $(GRADE))
+endif
+grade_suffix := $(if $(GRADE),_$(GRADE))
+TILE_LEVEL := rxeq_tile$(grade_suffix)
+TOP_LEVEL := rxeq_top$(grade_suffix)
+rxeq_tile.period := 903.3
+rxeq_top.period := 903.3
+rxeq_tile_113g.period := 846.2
+rxeq_top_113g.period := 846.2
+GRADE_PERIOD := $($(TOP_LEVEL).period)
+
+# The project's own checks judge the levels of GRADE at its period.
+check_env := CORE_PERIOD_PS=$(GRADE_PERIOD) TILE_LEVEL=$(TILE_LEVEL) TOP_LEVEL=$(TOP_LEVEL)
+
 # The platform overwrites DONT_USE_CELLS, so the list is passed on the command
 # line. DFFHQx4 joins it because it has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -16,7 +37,7 @@ orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
 	DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk PROJECT=$(PROJECT) \
 	WORK_HOME=$(BUILD)/$(1) RESULTS_DIR=$(BUILD)/$(1)/results LOG_DIR=$(BUILD)/$(1)/logs \
 	REPORTS_DIR=$(BUILD)/$(1)/reports OBJECTS_DIR=$(BUILD)/$(1)/objects \
-	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $($(1).orfs_args)
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' CORE_PERIOD_PS=$($(1).period) $($(1).orfs_args)
 
 TILE_RESULTS := $(BUILD)/rxeq_tile/results
 TOP_RESULTS := $(BUILD)/rxeq_top/results
@@ -43,7 +64,7 @@ STAGE := python3 $(PROJECT)/flow/scripts/stage.py
 stamp = $(BUILD)/$(1)/stamps/$(2)
 stage_args = --stamp $(call stamp,$(1),$(2)) \
 	$(if $($(2).previous),--previous $(call stamp,$(1),$($(2).previous))) \
-	--vars 'DONT_USE=$(DONT_USE) $($(2).vars)' $(foreach file,$($(1).$(2).inputs),'$(file)')
+	--vars 'DONT_USE=$(DONT_USE) CORE_PERIOD_PS=$($(1).period) $($(2).vars)' $(foreach file,$($(1).$(2).inputs),'$(file)')
 
 # A stage is current when the stage before it is current, its result is there and its stamp
 # matches. Make expands a recipe after its prerequisites have run, so the check sees the stamps
@@ -327,7 +348,7 @@ tile-handoff: tile-eco
 	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/rxeq_tile/rxeq_tile.gds
 	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/rxeq_tile/rxeq_tile.v
 	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/rxeq_tile/rxeq_tile.spef
-	bash tests/targets/rf_timing.sh --netlist $(TILE_RESULTS)/6_final.v --spef $(TILE_RESULTS)/6_final.spef \
+	CORE_PERIOD_PS=$(rxeq_tile.period) bash tests/targets/rf_timing.sh --netlist $(TILE_RESULTS)/6_final.v --spef $(TILE_RESULTS)/6_final.spef \
 		--report $(HANDOFF)/rxeq_tile/rxeq_tile_register_file_timing.rpt
 
 # The top's views read the tile's own hand-off views, which the read-back's netlist session of the
@@ -347,7 +368,7 @@ handoff: tile-handoff top-handoff
 # Every hand-off view read back, and the bad copies that each read-back must refuse. Port timing
 # is also held to a sign-off report when TILE_SIGNOFF_REPORT or TOP_SIGNOFF_REPORT names one.
 handoff-check:
-	HANDOFF=$(HANDOFF) TILE_ODB=$(TILE_RESULTS)/6_final.odb TOP_ODB=$(TOP_RESULTS)/6_final.odb \
+	$(check_env) HANDOFF=$(HANDOFF) TILE_ODB=$(TILE_RESULTS)/6_final.odb TOP_ODB=$(TOP_RESULTS)/6_final.odb \
 		TILE_SIGNOFF_REPORT=$(TILE_SIGNOFF_REPORT) TOP_SIGNOFF_REPORT=$(TOP_SIGNOFF_REPORT) \
 		bash tests/handoff/run.sh
 
@@ -391,7 +412,7 @@ clean-flow:
 # four-state run of the whole block from power-up
 .PHONY: four-state
 four-state:
-	bash tests/four_state/run.sh
+	$(check_env) bash tests/four_state/run.sh
 
 # scan shift through every chain of both final netlists, and broken copies that must fail
 SCAN_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
@@ -399,23 +420,23 @@ SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 
 .PHONY: scan-shift
 scan-shift:
-	bash tests/scan_shift/run.sh $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST)
+	$(check_env) bash tests/scan_shift/run.sh $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST)
 
 # Flat timing of the top with its 16 tiles as netlists, against sign-off of
 # each level. flat-clocks judges clock insertion and skew from the same
 # sessions, so it runs after flat-timing.
 .PHONY: flat-timing flat-clocks
 flat-timing:
-	python3 tests/flat_timing/flat_timing.py $(FLAT_ARGS)
+	$(check_env) python3 tests/flat_timing/flat_timing.py $(FLAT_ARGS)
 
 flat-clocks:
-	python3 tests/flat_timing/clock_skew.py $(FLAT_ARGS)
+	$(check_env) python3 tests/flat_timing/clock_skew.py $(FLAT_ARGS)
 
 # targets that sign-off does not measure, on the final databases, and the bad
 # inputs that each of their checks must refuse
 .PHONY: targets
 targets:
-	TILE_ODB=$(TILE_RESULTS)/6_final.odb TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+	$(check_env) TILE_ODB=$(TILE_RESULTS)/6_final.odb TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
 		TOP_ODB=$(TOP_RESULTS)/6_final.odb bash tests/targets/run.sh
 
 # power of each level by unit, from the last sign-off run of each

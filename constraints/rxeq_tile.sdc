@@ -6,7 +6,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # clock
-set core_period 903.3
+# The speed grade gives the functional period in ps: 903.3 at 106.25 GBd,
+# 846.2 at 113.4375 GBd. Every tool that reads this file passes it in.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+    error "CORE_PERIOD_PS is not set: the speed grade's clk_core period in ps"
+}
+set func_period $::env(CORE_PERIOD_PS)
+set core_period $func_period
 if {$mode eq "shift"} {
     set core_period 10000.0
 }

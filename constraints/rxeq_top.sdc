@@ -6,7 +6,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # clocks
-set core_period 903.3
+# The speed grade gives the functional core period in ps: 903.3 at
+# 106.25 GBd, 846.2 at 113.4375 GBd. Every tool that reads this file passes
+# it in.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+    error "CORE_PERIOD_PS is not set: the speed grade's clk_core period in ps"
+}
+set func_period $::env(CORE_PERIOD_PS)
+set core_period $func_period
 set bus_period 2500.0
 if {$mode eq "shift"} {
     set core_period 10000.0
@@ -100,7 +107,7 @@ set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 
 # rst_core_n is asynchronous and enters through a two-flop synchroniser, so
 # only a bound of one functional core period applies to it.
-set_max_delay 903.3 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $func_period -ignore_clock_latency -from [get_ports rst_core_n]
 # The synchroniser owns the hold relation of the asynchronous reset.
 set_false_path -hold -from [get_ports rst_core_n]
 
@@ -112,9 +119,9 @@ set_false_path -hold -from [get_ports rst_core_n]
 # synchronous clock there, hold included, and the bound does not apply.
 if {$mode eq "func"} {
     # Bridge data and toggles from clk_core, within one core period.
-    set_max_delay 903.3 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+    set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
     # Same bound in the other direction, for the bridge's hclk to clk_core toggles and data.
-    set_max_delay 903.3 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+    set_max_delay $func_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
 }
 if {$mode eq "func" && [info exists ::env(SIGNOFF_MODE)]} {
     # Asynchronous clocks have no hold relation, and the synchronisers absorb it.

@@ -20,10 +20,12 @@ workload = "test=sustained"
 [[mode]]
 name = "func"
 sdc = ["constraints/rxeq_tile.sdc"]
+vars = { CORE_PERIOD_PS = "903.3" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rxeq_tile.sdc"]
+vars = { CORE_PERIOD_PS = "903.3" }
 
 # Port budgets of the tile, derived from the top's in the floorplan chapter
 [[timing.port]]

@@ -18,10 +18,12 @@ gds = "build/flow/rxeq_top/results/$final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/rxeq_top.sdc"]
+vars = { CORE_PERIOD_PS = "903.3" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rxeq_top.sdc"]
+vars = { CORE_PERIOD_PS = "903.3" }
 
 [[macro]]
 name = "rxeq_tile"

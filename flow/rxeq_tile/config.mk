@@ -9,7 +9,7 @@ TILE_DIR = $(PROJECT)/flow/rxeq_tile
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT)/rtl/common/*.sv)) \
                        $(sort $(wildcard $(PROJECT)/rtl/tile/*.sv))
 export SDC_FILE = $(PROJECT)/constraints/rxeq_tile.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 903.3
+export ABC_CLOCK_PERIOD_IN_PS = $(CORE_PERIOD_PS)
 
 # corners
 # Synthesis maps at the slow corner. Repair sees both corners, so hold is

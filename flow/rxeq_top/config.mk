@@ -11,7 +11,7 @@ TILE_ABSTRACT ?= $(PROJECT)/build/flow/rxeq_tile/views
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT)/rtl/common/*.sv)) \
                        $(sort $(wildcard $(PROJECT)/rtl/top/*.sv))
 export SDC_FILE = $(PROJECT)/constraints/rxeq_top.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 903.3
+export ABC_CLOCK_PERIOD_IN_PS = $(CORE_PERIOD_PS)
 
 # tile abstract, and the routed tile's layout for the GDS merge
 TILE_GDS ?= $(PROJECT)/build/flow/rxeq_tile/results/6_final.gds
