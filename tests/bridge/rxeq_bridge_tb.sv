@@ -1,6 +1,6 @@
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 module rxeq_bridge_tb;
-    real core_period = 0.9033;
+    real core_period;
     real core_start;
     int phase;
     int errors = 0;
@@ -43,11 +43,24 @@ module rxeq_bridge_tb;
     initial begin
         forever #1.25 hclk = ~hclk;
     end
+    // The speed grade's clk_core period comes from run.sh, so a run without it stops here.
     initial begin
+        if (!$value$plusargs("core_period_ns=%f", core_period) || core_period <= 0.0) begin
+            $display("BRIDGE FAIL no +core_period_ns");
+            $finish;
+        end
         if (!$value$plusargs("phase=%d", phase)) phase = 0;
         core_start = 0.25 * phase;
         #(core_start);
         forever #(core_period / 2) clk_core = ~clk_core;
+    end
+
+    // clk_core period as run, from its last two rising edges
+    realtime last_core_edge = 0.0;
+    real measured_period = 0.0;
+    always @(posedge clk_core) begin
+        if (last_core_edge > 0.0) measured_period = $realtime - last_core_edge;
+        last_core_edge = $realtime;
     end
 
     task automatic fail(input string message);
@@ -498,8 +511,8 @@ module rxeq_bridge_tb;
         repeat (20) @(posedge hclk);
         $display("phase=%0d checks=%0d okay=%0d error=%0d max_up=%0d max_down=%0d max_latency=%0.2f spurious=%0d replays=%0d",
                  phase, checks, okay_count, error_count, max_up_cycles, max_down_cycles, max_latency, spurious, replays);
-        if (errors == 0) $display("BRIDGE PASS phase=%0d", phase);
-        else $display("BRIDGE FAIL phase=%0d errors=%0d", phase, errors);
+        if (errors == 0) $display("BRIDGE PASS phase=%0d core_period_ns=%0.4f", phase, measured_period);
+        else $display("BRIDGE FAIL phase=%0d core_period_ns=%0.4f errors=%0d", phase, measured_period, errors);
         $finish;
     end
 
