@@ -415,8 +415,8 @@ four-state:
 	$(check_env) bash tests/four_state/run.sh
 
 # scan shift through every chain of both final netlists, and broken copies that must fail
-SCAN_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
-SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+SCAN_TILE_NETLIST ?= $(BUILD)/$(TILE_LEVEL)/results/6_final.v
+SCAN_TOP_NETLIST ?= $(BUILD)/$(TOP_LEVEL)/results/6_final.v
 
 .PHONY: scan-shift
 scan-shift:

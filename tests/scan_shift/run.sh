@@ -2,9 +2,15 @@
 # Scan shift of both levels, then two broken tile copies that must fail
 set -u
 cd "$(dirname "$0")/../.."
-tile_netlist=${1:-build/flow/rxeq_tile/results/6_final.v}
-top_netlist=${2:-build/flow/rxeq_top/results/6_final.v}
-out=build/scan_shift
+for name in TILE_LEVEL TOP_LEVEL; do
+    if [ -z "${!name:-}" ]; then
+        echo "SCAN-SHIFT FAIL: $name is not set (make passes the grade's levels)"
+        exit 1
+    fi
+done
+tile_netlist=${1:-build/flow/$TILE_LEVEL/results/6_final.v}
+top_netlist=${2:-build/flow/$TOP_LEVEL/results/6_final.v}
+out=build/scan_shift/$TOP_LEVEL
 mkdir -p "$out"
 passed=0
 failed=0

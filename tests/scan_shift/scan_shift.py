@@ -396,14 +396,20 @@ def observed_shift(inputs, outputs):
 def main():
     parser = argparse.ArgumentParser(description="Scan shift run of one level's gate-level netlist.")
     parser.add_argument("--level", required=True, choices=["rxeq_tile", "rxeq_top"])
-    parser.add_argument("--tile-netlist", default=os.path.join(FLOW_RESULTS, "rxeq_tile", "results", "6_final.v"))
-    parser.add_argument("--top-netlist", default=os.path.join(FLOW_RESULTS, "rxeq_top", "results", "6_final.v"))
+    parser.add_argument("--tile-netlist", help="build/flow/$TILE_LEVEL/results/6_final.v by default")
+    parser.add_argument("--top-netlist", help="build/flow/$TOP_LEVEL/results/6_final.v by default")
     parser.add_argument("--out", help="scratch folder, build/scan_shift/LEVEL by default")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cone", action="store_true",
                         help="simulate only the cells that the shift path depends on")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     arguments = parser.parse_args()
+    for name, variable in (("tile_netlist", "TILE_LEVEL"), ("top_netlist", "TOP_LEVEL")):
+        if getattr(arguments, name) is None and (name == "tile_netlist" or arguments.level == "rxeq_top"):
+            if not os.environ.get(variable):
+                print(f"SCAN-SHIFT FAIL {arguments.level}: no --{name.replace('_', '-')} and {variable} is not set")
+                return 2
+            setattr(arguments, name, os.path.join(FLOW_RESULTS, os.environ[variable], "results", "6_final.v"))
 
     out = arguments.out or os.path.join(PROJECT, "build", "scan_shift", arguments.level)
     os.makedirs(out, exist_ok=True)
