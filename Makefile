@@ -34,7 +34,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # ORFS for one level, with every result under build/flow/LEVEL. The do- goals of one call run
 # in order only without -j, so the calls are serial.
 orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk PROJECT=$(PROJECT) \
+	DESIGN_CONFIG=$(PROJECT)/flow/$(or $($(1).base),$(1))/config.mk PROJECT=$(PROJECT) \
 	WORK_HOME=$(BUILD)/$(1) RESULTS_DIR=$(BUILD)/$(1)/results LOG_DIR=$(BUILD)/$(1)/logs \
 	REPORTS_DIR=$(BUILD)/$(1)/reports OBJECTS_DIR=$(BUILD)/$(1)/objects \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' CORE_PERIOD_PS=$($(1).period) $($(1).orfs_args)
@@ -262,9 +262,10 @@ tile-final: tile-route
 
 # Timing views (slow, fast, typical) are written one corner a session, the three side by side.
 # With both corners loaded the fast view takes the slow clock-to-output and hides hold at the top.
-# tile views into folder $(1), log names from $(2), stage settings in $(3)
+# tile views into folder $(1), log names from $(2), stage settings in $(3), of level $(4) (rxeq_tile
+# unless given)
 tile_views = mkdir -p $(1) && jobs="" && for corner in slow fast typical; do \
-		$(call orfs,rxeq_tile) run RUN_SCRIPT=$(PROJECT)/flow/scripts/write_abstract.tcl NUM_CORES=1 \
+		$(call orfs,$(or $(4),rxeq_tile)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/write_abstract.tcl NUM_CORES=1 \
 			RUN_LOG_NAME_STEM=$(2)_$$corner ABSTRACT_DIR=$(1) ABSTRACT_CORNER=$$corner $(3) & jobs="$$jobs $$!"; \
 	done; status=0; for job in $$jobs; do wait $$job || status=1; done; exit $$status
 
@@ -309,6 +310,66 @@ top-eco: top-final
 
 $(BUILD)/rxeq_tile/views/rxeq_tile.lef:
 	$(MAKE) tile-abstract
+
+# 113.4375 GBd grade
+# Each level of the grade is an ECO of the same level at 106.25 GBd: eco.tcl's metal-free round
+# on that level's final layout, timed at the grade's period. Only threshold-voltage flavours
+# change, so every wire, via, pin and cell place stays and either grade fits the same place. The
+# tile goes first, and the top's round times the grade's tile views.
+rxeq_tile_113g.base := rxeq_tile
+rxeq_top_113g.base := rxeq_top
+GRADE_TILE_VIEWS := $(BUILD)/rxeq_tile_113g/views
+GRADE_TILE_MERGE_GDS := $(BUILD)/rxeq_top_113g/objects/rxeq_tile_merge.gds
+rxeq_top_113g.orfs_args = TILE_ABSTRACT=$(GRADE_TILE_VIEWS) TILE_GDS=$(GRADE_TILE_MERGE_GDS)
+
+# The grade's round may take every faster flavour of a cell in one swap, judges a swap by the path
+# through it (paths into one endpoint often arrive within a picosecond of each other), aims at 5 ps
+# of setup, stops at 3,000 swaps, keeps each level within the SLVT share of 28%, and keeps 20 ps of
+# hold on every path through a swapped cell that had it (the levels' own sessions read up to 20 ps
+# more hold than flat timing at a tile boundary).
+GRADE_ECO_ARGS := ECO_METAL_FREE=1 ECO_SWAP_STEPS=all ECO_SWAP_GAIN=path ECO_MAX_SWAPS=3000 ECO_SETUP_MARGIN=5 \
+	ECO_SLVT_LIMIT_PCT=28 ECO_HOLD_GUARD=20
+
+grade_eco.result = results/6_eco.done
+grade_eco.vars = NUM_CORES=$(NUM_CORES) $(GRADE_ECO_ARGS)
+define grade_eco.steps
+rm -f $(BUILD)/$(1)/results/6_eco.done $(BUILD)/$(1)/results/6_start_slack.txt
+mkdir -p $(BUILD)/$(1)/results $(BUILD)/$(1)/objects
+$(if $(filter rxeq_top_113g,$(1)),klayout -b -r $(PROJECT)/flow/scripts/strip_kit_cells.py \
+	-rd block=$(BUILD)/rxeq_tile_113g/results/6_final.gds -rd out=$(GRADE_TILE_MERGE_GDS) -rd kit="$(KIT_GDS)")
+signoff run signoff/$(1).toml --only slack -D level=$($(1).base) -j $(NUM_CORES) --out build/signoff/$(1)_start || true
+python3 $(PROJECT)/flow/scripts/signoff_slack.py build/signoff/$(1)_start/report.json > $(BUILD)/$(1)/results/6_start_slack.txt
+rm -rf $(BUILD)/$(1)_eco
+$(call orfs,$(1)) $(call eco_dirs,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	ECO_ODB=$(BUILD)/$($(1).base)/results/6_final.odb ECO_SPEF=$(BUILD)/$($(1).base)/results/6_final.spef \
+	ECO_SIGNOFF_SLACK="$$(cat $(BUILD)/$(1)/results/6_start_slack.txt)" ECO_REQUIRE_SIGNOFF_SLACK=1 $(GRADE_ECO_ARGS)
+if [ -f $(BUILD)/$(1)_eco/results/6_1_fill.odb ]; then \
+	$(call orfs,$(1)) $(call eco_dirs,$(1)) do-6_report do-gds && \
+	$(foreach ext,$(FINAL_FILES),cp $(BUILD)/$(1)_eco/results/6_final.$(ext) $(BUILD)/$(1)/results/6_final.$(ext) &&) true; \
+else \
+	$(foreach ext,$(FINAL_FILES),cp $(BUILD)/$($(1).base)/results/6_final.$(ext) $(BUILD)/$(1)/results/6_final.$(ext) &&) true; \
+fi
+touch $(BUILD)/$(1)/results/6_eco.done
+endef
+
+rxeq_tile_113g.grade_eco.inputs = $(rxeq_tile.read) flow/rxeq_tile/route.mk constraints/rxeq_tile.sdc \
+	signoff/rxeq_tile_113g.toml flow/scripts/eco.tcl flow/scripts/eco_swap.tcl flow/scripts/signoff_slack.py \
+	$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef
+rxeq_top_113g.grade_eco.inputs = flow/rxeq_top/config.mk flow/rxeq_top/setRC.tcl $(GRADE_TILE_VIEWS)/rxeq_tile.lef \
+	$(GRADE_TILE_VIEWS)/rxeq_tile_slow.lib $(GRADE_TILE_VIEWS)/rxeq_tile_fast.lib flow/rxeq_top/route.mk \
+	constraints/rxeq_top.sdc signoff/rxeq_top_113g.toml flow/scripts/eco.tcl flow/scripts/eco_swap.tcl \
+	flow/scripts/signoff_slack.py flow/scripts/strip_kit_cells.py $(BUILD)/rxeq_tile_113g/results/6_final.gds \
+	$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef
+
+.PHONY: tile-eco-113g tile-abstract-113g top-eco-113g
+tile-eco-113g: tile-eco
+	$(call run_stage,rxeq_tile_113g,grade_eco)
+
+tile-abstract-113g: tile-eco-113g
+	$(call tile_views,$(GRADE_TILE_VIEWS),abstract,,rxeq_tile_113g)
+
+top-eco-113g: tile-abstract-113g top-eco
+	$(call run_stage,rxeq_top_113g,grade_eco)
 
 # Views of the placed tile, so that the top's synthesis can start without the
 # routed tile (CI)
@@ -423,11 +484,13 @@ scan-shift:
 	$(check_env) bash tests/scan_shift/run.sh $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST)
 
 # Flat timing of the top with its 16 tiles as netlists, against sign-off of
-# each level. flat-clocks judges clock insertion and skew from the same
-# sessions, so it runs after flat-timing.
+# each level, then the bad inputs it must refuse, judged on the same sessions.
+# flat-clocks judges clock insertion and skew from those sessions, so it runs
+# after flat-timing.
 .PHONY: flat-timing flat-clocks
 flat-timing:
 	$(check_env) python3 tests/flat_timing/flat_timing.py $(FLAT_ARGS)
+	$(check_env) bash tests/flat_timing/refuse.sh $(FLAT_ARGS)
 
 flat-clocks:
 	$(check_env) python3 tests/flat_timing/clock_skew.py $(FLAT_ARGS)
@@ -436,8 +499,9 @@ flat-clocks:
 # inputs that each of their checks must refuse
 .PHONY: targets
 targets:
-	$(check_env) TILE_ODB=$(TILE_RESULTS)/6_final.odb TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
-		TOP_ODB=$(TOP_RESULTS)/6_final.odb bash tests/targets/run.sh
+	$(check_env) TILE_ODB=$(BUILD)/$(TILE_LEVEL)/results/6_final.odb TILE_NETLIST=$(BUILD)/$(TILE_LEVEL)/results/6_final.v \
+		TILE_SPEF=$(BUILD)/$(TILE_LEVEL)/results/6_final.spef TOP_ODB=$(BUILD)/$(TOP_LEVEL)/results/6_final.odb \
+		bash tests/targets/run.sh
 
 # power of each level by unit, from the last sign-off run of each
 .PHONY: power-report

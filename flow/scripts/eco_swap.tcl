@@ -71,14 +71,114 @@ proc eco_swap::faster {inst} {
     return $candidate
 }
 
+# Every faster flavour that faster would give, one step at a time, nearest
+# first; with steps 1 only the next one
+proc eco_swap::faster_flavours {inst steps} {
+    if {$steps == 1} {
+        set cell [faster $inst]
+        return [expr {$cell eq "" ? {} : [list $cell]}]
+    }
+    set found {}
+    set original [[$inst getMaster] getName]
+    while {$steps eq "all" || [llength $found] < $steps} {
+        set cell [faster $inst]
+        if {$cell eq ""} break
+        lappend found $cell
+        apply $inst $cell
+    }
+    if {[llength $found]} {
+        apply $inst $original
+    }
+    return $found
+}
+
 proc eco_swap::apply {inst cell} {
     replace_cell [get_cells [$inst getName]] $cell
 }
 
+# SLVT share of the level's cells, counted as the targets check counts them
+# (logic and tie cells; fill, taps and blocks aside)
+namespace eval eco_swap {
+    variable counted {CORE CORE_TIEHIGH CORE_TIELOW}
+    variable cells 0
+    variable slvt 0
+}
+
+proc eco_swap::count_slvt {} {
+    variable counted
+    variable cells
+    variable slvt
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ni $counted} continue
+        incr cells
+        if {[string match *_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+}
+
+proc eco_swap::slvt_share {} {
+    variable cells
+    variable slvt
+    return [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
+}
+
+# A swap to SLVT that would take the level over the limit is refused.
+proc eco_swap::slvt_allows {from to} {
+    variable cells
+    variable slvt
+    if {![string match *_SL $to] || [string match *_SL $from]} {
+        return 1
+    }
+    set limit [setting ECO_SLVT_LIMIT_PCT 28]
+    return [expr {100.0 * ($slvt + 1) <= $limit * $cells}]
+}
+
 proc eco_swap::record {inst from to reason} {
     variable swaps
+    variable slvt
+    if {[string match *_SL $to] && ![string match *_SL $from]} {
+        incr slvt
+    }
     lappend swaps [list [$inst getName] $from $to $reason]
-    puts "eco swap: [$inst getName] $from -> $to ($reason)"
+    puts [format "eco swap: %s %s -> %s (%s; SLVT %.2f%%)" [$inst getName] $from $to $reason [slvt_share]]
+}
+
+# The worst hold slack at each corner of the paths through an instance's
+# outputs, as {corner ps}
+proc eco_swap::hold_through {inst} {
+    set pins [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    set through {}
+    foreach corner {slow fast} {
+        set worst 1e30
+        foreach pin $pins {
+            set ends [sta::find_timing_paths -through $pin -path_delay min -corner $corner \
+                -group_path_count 1 -endpoint_path_count 1]
+            if {[llength $ends]} {
+                set worst [expr {min($worst, [sta::time_sta_ui [[lindex $ends 0] slack]])}]
+            }
+        }
+        dict set through $corner $worst
+    }
+    return $through
+}
+
+# Hold guard: where ECO_HOLD_GUARD is set, a swap may not take any path
+# through the swapped cell below the guard at either corner, unless the path
+# was already below it, and then no lower. A level's own session reads up to
+# 20 ps more hold on paths into and out of tiles than flat timing does, so
+# the guard stands in for the flat check on every swap.
+proc eco_swap::hold_guard_allows {before after} {
+    set guard [setting ECO_HOLD_GUARD ""]
+    dict for {corner slack} $after {
+        if {$slack < min([dict get $before $corner], $guard) - 0.01} {
+            return 0
+        }
+    }
+    return 1
 }
 
 proc eco_swap::worst {corner side} {
@@ -137,23 +237,55 @@ proc eco_swap::data_drivers {path_end} {
     return $drivers
 }
 
+# The worst slow setup slack of the paths through an instance's outputs to
+# one endpoint pin
+proc eco_swap::through_slack {inst pin} {
+    set worst 1e30
+    foreach output [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+        set ends [sta::find_timing_paths -through $output -to $pin -path_delay max -corner slow \
+            -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $ends]} {
+            set worst [expr {min($worst, [sta::time_sta_ui [[lindex $ends 0] slack]])}]
+        }
+    }
+    return $worst
+}
+
 # Setup: at each failing endpoint, the swap on its worst path that gains the
-# most is kept, until the endpoint meets the margin or no swap gains.
-proc eco_swap::repair_setup {margin hold_margin {max_swaps 200}} {
+# most is kept, until the endpoint meets the margin or no swap gains. The
+# candidates are each driver's faster flavours (ECO_SWAP_STEPS: 1 for the
+# next one only, or all), tried by their gain, best first. The gain is the
+# endpoint's (ECO_SWAP_GAIN endpoint) or that of the path through the
+# swapped cell (path), with the endpoint no worse. The second serves where
+# several paths reach an endpoint within a picosecond of each other: a swap
+# on one of them leaves the endpoint's slack where it was, and the next
+# search takes the other. The round stops at ECO_MAX_SWAPS swaps and says so.
+proc eco_swap::repair_setup {margin hold_margin} {
+    set max_swaps [setting ECO_MAX_SWAPS 200]
+    set steps [setting ECO_SWAP_STEPS 1]
+    set by_path [expr {[setting ECO_SWAP_GAIN endpoint] eq "path"}]
     set given_up {}
     set count 0
-    while {$count < $max_swaps} {
+    while {1} {
         set ends [sta::find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
             -endpoint_path_count 1 -slack_max $margin]
         set target ""
+        set open 0
         foreach end $ends {
             set pin [get_full_name [[$end path] pin]]
             if {$pin ni $given_up} {
-                set target $end
-                break
+                incr open
+                if {$target eq ""} {
+                    set target $end
+                }
             }
         }
         if {$target eq ""} break
+        if {$count >= $max_swaps} {
+            puts [format "eco swap: setup round stopped at its cap of %d swaps, %d endpoints still under %.1f ps" \
+                $max_swaps $open $margin]
+            break
+        }
         # A path end lives only until the next search, so its pins and
         # drivers are read first.
         set pin [get_pins [get_full_name [[$target path] pin]]]
@@ -162,30 +294,43 @@ proc eco_swap::repair_setup {margin hold_margin {max_swaps 200}} {
         set before [endpoint_slack $pin]
         set limits [limits $hold_margin]
         dict set limits slow max -1e30
-        set best ""
-        set best_gain 0.05
+        set candidates {}
         foreach inst $drivers {
-            set cell [faster $inst]
-            if {$cell eq ""} continue
             set old [[$inst getMaster] getName]
+            foreach cell [faster_flavours $inst $steps] {
+                if {![slvt_allows $old $cell]} continue
+                apply $inst $cell
+                set gain [expr {[endpoint_slack $pin] - $before}]
+                if {$by_path && $gain > -0.01} {
+                    set gain [expr {[through_slack $inst $pin] - $before}]
+                }
+                apply $inst $old
+                if {$gain > 0.05} {
+                    lappend candidates [list $gain $inst $cell]
+                }
+            }
+        }
+        set kept 0
+        foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+            lassign $candidate gain inst cell
+            set old [[$inst getMaster] getName]
+            set guarded [expr {[setting ECO_HOLD_GUARD ""] ne ""}]
+            if {$guarded} {
+                set hold_before [hold_through $inst]
+            }
             apply $inst $cell
-            set gain [expr {[endpoint_slack $pin] - $before}]
-            if {$gain > $best_gain && [within $limits]} {
-                set best $inst
-                set best_cell $cell
-                set best_gain $gain
+            if {[within $limits] && (!$guarded || [hold_guard_allows $hold_before [hold_through $inst]])} {
+                record $inst $old $cell [format "setup at %s, %.2f ps -> %.2f ps" $name $before [endpoint_slack $pin]]
+                incr count
+                set kept 1
+                break
             }
             apply $inst $old
         }
-        if {$best eq ""} {
+        if {!$kept} {
             puts [format "eco swap: no swap gains at %s (%.2f ps)" $name $before]
             lappend given_up $name
-            continue
         }
-        set old [[$best getMaster] getName]
-        apply $best $best_cell
-        record $best $old $best_cell [format "setup at %s, %.2f ps -> %.2f ps" $name $before [endpoint_slack $pin]]
-        incr count
     }
     return $count
 }
@@ -361,10 +506,14 @@ proc eco_swap::repair_taps {tolerance hold_margin} {
 # here, so that only this file carries the metal-free round.
 proc eco_swap::repair_all {} {
     set hold_margin [setting ECO_HOLD_MARGIN 3]
+    count_slvt
+    puts [format "eco swap: SLVT %.2f%% of cells before the round" [slvt_share]]
     set count [repair_taps [setting ECO_TAP_TOLERANCE 20] $hold_margin]
     incr count [repair_slew $hold_margin]
     incr count [repair_slew_resize $hold_margin]
     incr count [repair_setup [setting ECO_SETUP_MARGIN 3] $hold_margin]
+    count_slvt
+    puts [format "eco swap: SLVT %.2f%% of cells after the round" [slvt_share]]
     return $count
 }
 
