@@ -3,6 +3,7 @@
 set corner $::env(RF_CORNER)
 set netlist $::env(RF_NETLIST)
 set parasitics $::env(RF_SPEF)
+set constraints $::env(RF_SDC)
 set minimum_slack $::env(RF_MIN_SLACK)
 set flow_home /opt/orfs/flow
 if {[info exists ::env(FLOW_HOME)]} {
@@ -44,7 +45,15 @@ if {$unannotated > 0.01 * $nets} {
 # functional constraints with the clock tree's own latency
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
-read_sdc [file dirname [info script]]/../../constraints/rxeq_tile.sdc
+read_sdc $constraints
+
+# The report goes out with the grade's period in it, so a clock at any other period stops it.
+set period [get_property [get_clocks clk_core] period]
+puts [format "period %s: clk_core at %.1f ps" $corner $period]
+if {abs($period - $::env(CORE_PERIOD_PS)) > 0.05} {
+    puts [format "RF TIMING %s FAIL: clk_core at %.1f ps, and CORE_PERIOD_PS is %s" $corner $period $::env(CORE_PERIOD_PS)]
+    exit 1
+}
 
 # register groups by hierarchical name
 set registers [dict create counter {} level {} sample {} bin {}]

@@ -2,11 +2,17 @@
 # Targets that sign-off does not measure, then the bad inputs that each check must refuse
 set -u
 cd "$(dirname "$0")/../.."
-tile_odb=${TILE_ODB:-build/flow/rxeq_tile/results/6_final.odb}
-top_odb=${TOP_ODB:-build/flow/rxeq_top/results/6_final.odb}
-tile_netlist=${TILE_NETLIST:-build/flow/rxeq_tile/results/6_final.v}
-tile_spef=${TILE_SPEF:-build/flow/rxeq_tile/results/6_final.spef}
-out=build/targets
+for name in TILE_LEVEL TOP_LEVEL CORE_PERIOD_PS; do
+    if [ -z "${!name:-}" ]; then
+        echo "TARGETS FAIL: $name is not set (make passes the grade's levels and period)"
+        exit 1
+    fi
+done
+tile_odb=${TILE_ODB:-build/flow/$TILE_LEVEL/results/6_final.odb}
+top_odb=${TOP_ODB:-build/flow/$TOP_LEVEL/results/6_final.odb}
+tile_netlist=${TILE_NETLIST:-build/flow/$TILE_LEVEL/results/6_final.v}
+tile_spef=${TILE_SPEF:-build/flow/$TILE_LEVEL/results/6_final.spef}
+out=build/targets/$TOP_LEVEL
 mkdir -p "$out/negative"
 passed=0
 failed=0
@@ -22,7 +28,7 @@ check() {
         failed=$((failed + 1))
         echo "FAIL  $name ($((SECONDS - start)) s)"
     fi
-    grep -E "^(utilization|TILE |SLVT |RF TIMING |whole|rxeq_t)" "$out/$name.log" | sed 's/^/      /'
+    grep -E "^(utilization|TILE |SLVT |RF TIMING |period |whole|rxeq_t)" "$out/$name.log" | sed 's/^/      /'
 }
 
 # A bad input passes here only when its check fails for the reason named by the expected line.
@@ -47,12 +53,14 @@ openroad_python() {
 # targets
 check tile_utilization openroad_python tests/targets/tile_utilization.py --odb "$tile_odb"
 check tile_channels openroad_python tests/targets/tile_channels.py --odb "$top_odb"
-check slvt_share openroad_python tests/targets/slvt_share.py --tile-odb "$tile_odb" --top-odb "$top_odb"
-check rf_timing bash tests/targets/rf_timing.sh --netlist "$tile_netlist" --spef "$tile_spef"
+check slvt_share openroad_python tests/targets/slvt_share.py --tile-odb "$tile_odb" --top-odb "$top_odb" \
+    --tile-level "$TILE_LEVEL" --top-level "$TOP_LEVEL"
+check rf_timing bash tests/targets/rf_timing.sh --netlist "$tile_netlist" --spef "$tile_spef" \
+    --report "$out/rf_timing.rpt"
 
 # Limits set past any sound figure: within 2 points of 48% or of 68% is outside 50% to 66%,
 # every channel is wider than 4 um (drawn at 8.126), the tile has SLVT cells and no setup
-# slack can exceed the 903.3 ps period.
+# slack can exceed the period.
 refuse utilization_low_target "^TILE UTILIZATION FAIL: [0-9.]+%" \
     openroad_python tests/targets/tile_utilization.py --odb "$tile_odb" --target 48
 refuse utilization_high_target "^TILE UTILIZATION FAIL: [0-9.]+%" \
@@ -61,11 +69,26 @@ refuse channels_narrow_limit "^fail  u_tile_0 to u_tile_1: .* limit 4 um" \
     openroad_python tests/targets/tile_channels.py --odb "$top_odb" --limit 4
 refuse channels_tile_count "^fail  16 rxeq_tile instances, 17 expected" \
     openroad_python tests/targets/tile_channels.py --odb "$top_odb" --tiles 17
-refuse slvt_zero_limit "^SLVT SHARE FAIL: rxeq_tile at" \
-    openroad_python tests/targets/slvt_share.py --tile-odb "$tile_odb" --top-odb "$top_odb" --limit 0
+refuse slvt_zero_limit "^SLVT SHARE FAIL: $TILE_LEVEL at" \
+    openroad_python tests/targets/slvt_share.py --tile-odb "$tile_odb" --top-odb "$top_odb" \
+    --tile-level "$TILE_LEVEL" --top-level "$TOP_LEVEL" --limit 0
 refuse rf_slack_past_period "^RF TIMING SS FAIL: [1-9][0-9]* figures below 1000 ps, 0 without" \
     bash tests/targets/rf_timing.sh --netlist "$tile_netlist" --spef "$tile_spef" \
     --min-slack 1000 --report "$out/negative/rf_slack_past_period.rpt"
+
+# The register-file report must be timed at the grade's period: a copy of the tile SDC with the
+# other grade's period written in, and a run without any period
+case $CORE_PERIOD_PS in
+    903.3) other=846.2 ;;
+    *) other=903.3 ;;
+esac
+sed "s/^set func_period .*/set func_period $other/" constraints/rxeq_tile.sdc > "$out/negative/other_period.sdc"
+refuse rf_other_period "^RF TIMING SS FAIL: clk_core at $other ps, and CORE_PERIOD_PS is $CORE_PERIOD_PS" \
+    bash tests/targets/rf_timing.sh --netlist "$tile_netlist" --spef "$tile_spef" \
+    --sdc "$out/negative/other_period.sdc" --report "$out/negative/rf_other_period.rpt"
+refuse rf_no_period "^RF TIMING FAIL: CORE_PERIOD_PS is not set" \
+    env -u CORE_PERIOD_PS bash tests/targets/rf_timing.sh --netlist "$tile_netlist" --spef "$tile_spef" \
+    --report "$out/negative/rf_no_period.rpt"
 
 # Doctored inputs: the tile database given as the top, no parasitics, a SPEF cut after its
 # first net, and a netlist whose counter flops have lost their hierarchical names

@@ -13,6 +13,8 @@ COUNTED = ("CORE", "CORE_TIEHIGH", "CORE_TIELOW")
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--tile-odb", default="build/flow/rxeq_tile/results/6_final.odb")
 parser.add_argument("--top-odb", default="build/flow/rxeq_top/results/6_final.odb")
+parser.add_argument("--tile-level", default="rxeq_tile", help="the tile's level, for the table")
+parser.add_argument("--top-level", default="rxeq_top", help="the top's level, for the table")
 parser.add_argument("--limit", type=float, default=28.0, help="percent")
 args = parser.parse_args()
 
@@ -39,8 +41,8 @@ def count(path):
 tile_cells, tile_slvt, _ = count(args.tile_odb)
 top_cells, top_slvt, tiles = count(args.top_odb)
 levels = [
-    ("rxeq_tile", tile_cells, tile_slvt),
-    ("rxeq_top", top_cells, top_slvt),
+    (args.tile_level, tile_cells, tile_slvt),
+    (args.top_level, top_cells, top_slvt),
     (f"whole ({tiles} tiles)", tiles * tile_cells + top_cells, tiles * tile_slvt + top_slvt),
 ]
 
