@@ -2,6 +2,7 @@
 """Clock insertion and skew over every clk_core register of the top and its tiles, from the flat func sessions."""
 
 import argparse
+import os
 import statistics
 import sys
 from pathlib import Path
@@ -13,9 +14,22 @@ class Failure(Exception):
     pass
 
 
-def arguments():
+def grade():
+    """The top level and the clk_core period in ps that make's check_env passes."""
+    values = {}
+    for name in ("TOP_LEVEL", "CORE_PERIOD_PS"):
+        values[name] = os.environ.get(name, "")
+        if not values[name]:
+            raise Failure(f"{name} is not set (make passes the grade's levels and period)")
+    try:
+        return values["TOP_LEVEL"], float(values["CORE_PERIOD_PS"])
+    except ValueError:
+        raise Failure(f"CORE_PERIOD_PS is not a number: {values['CORE_PERIOD_PS']!r}")
+
+
+def arguments(top_level):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", default="build/flat_timing", help="the folder of flat_timing.py")
+    parser.add_argument("--out", default=f"build/flat_timing/{top_level}", help="the folder of flat_timing.py")
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--tiles", type=int, default=16, help="rxeq_tile instances expected in the top")
     parser.add_argument("--max-insertion-ps", type=float, default=600.0)
@@ -23,8 +37,9 @@ def arguments():
     return parser.parse_args()
 
 
-def arrivals(folder, sources):
-    """{pin: arrival in ps} from one func session, which must have ended and be newer than its inputs."""
+def arrivals(folder, sources, period):
+    """{pin: arrival in ps} from one func session, which must have ended at the period asked and be newer
+    than its inputs."""
     table, results = folder / "arrivals.tsv", folder / "results.txt"
     for path in (table, results):
         if not path.is_file():
@@ -42,13 +57,20 @@ def arrivals(folder, sources):
         except ValueError:
             raise Failure(f"{table} line {number} is not a pin and a number: {line!r}")
     counted = dict(line.partition(" ")[::2] for line in results.read_text().splitlines())
+    try:
+        timed = float(counted["period_ps"])
+    except (KeyError, ValueError):
+        raise Failure(f"{results} has no number for period_ps")
+    if abs(timed - period) > 0.05:
+        raise Failure(f"the session in {folder} timed clk_core at {timed:g} ps, and CORE_PERIOD_PS is {period:g}")
     if counted.get("registers") != str(len(found)):
         raise Failure(f"{table} holds {len(found)} registers, and {results} says {counted.get('registers')}")
     return found, counted.get("tiles", "").split()
 
 
 def main():
-    options = arguments()
+    top_level, period = grade()
+    options = arguments(top_level)
     out = Path(options.out) if Path(options.out).is_absolute() else ROOT / options.out
     listing = out / "sessions" / "sources.txt"
     if not listing.is_file():
@@ -60,7 +82,7 @@ def main():
 
     measured, tiles = {}, None
     for corner in options.corners:
-        measured[corner], tiles = arrivals(out / "sessions" / f"func_{corner}", sources)
+        measured[corner], tiles = arrivals(out / "sessions" / f"func_{corner}", sources, period)
     pins = set(next(iter(measured.values())))
     for corner, found in measured.items():
         if set(found) != pins:
@@ -80,7 +102,7 @@ def main():
     if len(sizes) != 1:
         raise Failure(f"the tiles hold different numbers of registers: {sorted(sizes)}")
 
-    print("Clock arrival at every clk_core register, func mode, from the clk_core port")
+    print(f"Clock arrival at every clk_core register of {top_level}, func mode, from the clk_core port")
     print("(late arrival of the rising edge with the OCV derate, in ps)")
     print()
     print(f"{'corner':6} {'registers':>9} {'min':>7} {'mean':>7} {'insertion':>9} {'skew':>7}")

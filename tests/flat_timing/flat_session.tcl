@@ -8,7 +8,8 @@ proc step {name} {
 }
 
 # inputs
-foreach name {FLAT_LIBS FLAT_TOP_NETLIST FLAT_TILE_NETLIST FLAT_TOP_SPEF FLAT_TILE_SPEF FLAT_SDC FLAT_TILES FLAT_PATHS FLAT_OUT SIGNOFF_MODE} {
+foreach name {FLAT_LIBS FLAT_TOP_NETLIST FLAT_TILE_NETLIST FLAT_TOP_SPEF FLAT_TILE_SPEF FLAT_SDC FLAT_TILES FLAT_PATHS FLAT_OUT
+        SIGNOFF_MODE CORE_PERIOD_PS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "$name is not set"
     }
@@ -110,6 +111,7 @@ step "parasitics read again"
 set results [open $out/results.txt.part w]
 puts $results "mode $::env(SIGNOFF_MODE)"
 puts $results "tiles $tiles"
+puts $results "period_ps [get_property [get_clocks clk_core] period]"
 # worst_slack is asked first. Asked after find_timing_paths, it left the
 # path ends found invalid, and OpenSTA crashed on the next get_property.
 foreach {side check} {max setup min hold} {

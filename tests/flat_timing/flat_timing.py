@@ -26,6 +26,12 @@ MODES = ["func", "shift"]
 CORNERS = {"SS": "slow", "FF": "fast"}
 CHECKS = ["setup", "hold"]
 
+# Flat setup at SS and hold at FF must lie within this many ps of the worse level's sign-off
+# figure. Release 1.0 read flat 0.0 ps from it on setup and 2.1 ps on hold, and hold inside a
+# block has read 4 to 6 ps worse flat than alone in this kit, so 6 ps covers both. A level timed
+# at another period is about 57 ps away.
+TOLERANCE_PS = 6.0
+
 # An ICG held open passes no rising edge in OpenSTA: the condition on its
 # falling-only arc disables the default arc. Sign-off drops that condition,
 # and so do we, or the registers behind a gate go untimed.
@@ -36,17 +42,31 @@ class Failure(Exception):
     pass
 
 
-def arguments():
+def grade():
+    """The levels and the clk_core period in ps that make's check_env passes."""
+    values = {}
+    for name in ("TILE_LEVEL", "TOP_LEVEL", "CORE_PERIOD_PS"):
+        values[name] = os.environ.get(name, "")
+        if not values[name]:
+            raise Failure(f"{name} is not set (make passes the grade's levels and period)")
+    try:
+        period = float(values["CORE_PERIOD_PS"])
+    except ValueError:
+        raise Failure(f"CORE_PERIOD_PS is not a number: {values['CORE_PERIOD_PS']!r}")
+    return values["TILE_LEVEL"], values["TOP_LEVEL"], period
+
+
+def arguments(tile_level, top_level):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top-netlist", default="build/flow/rxeq_top/results/6_final.v")
-    parser.add_argument("--top-spef", default="build/flow/rxeq_top/results/6_final.spef")
-    parser.add_argument("--tile-netlist", default="build/flow/rxeq_tile/results/6_final.v")
-    parser.add_argument("--tile-spef", default="build/flow/rxeq_tile/results/6_final.spef")
-    parser.add_argument("--top-report", default="build/signoff/rxeq_top/report.json")
-    parser.add_argument("--tile-report", default="build/signoff/rxeq_tile/report.json")
+    parser.add_argument("--top-netlist", default=f"build/flow/{top_level}/results/6_final.v")
+    parser.add_argument("--top-spef", default=f"build/flow/{top_level}/results/6_final.spef")
+    parser.add_argument("--tile-netlist", default=f"build/flow/{tile_level}/results/6_final.v")
+    parser.add_argument("--tile-spef", default=f"build/flow/{tile_level}/results/6_final.spef")
+    parser.add_argument("--top-report", default=f"build/signoff/{top_level}/report.json")
+    parser.add_argument("--tile-report", default=f"build/signoff/{tile_level}/report.json")
     parser.add_argument("--sdc", default="constraints/rxeq_top.sdc")
     parser.add_argument("--tiles", type=int, default=16, help="rxeq_tile instances expected in the top")
-    parser.add_argument("--out", default="build/flat_timing")
+    parser.add_argument("--out", default=f"build/flat_timing/{top_level}")
     parser.add_argument("--jobs", type=int, default=4, help="sessions at once (at most 4)")
     parser.add_argument("--paths", type=int, default=10, help="worst paths written to each report")
     parser.add_argument("--min-slack-ps", type=float, default=0.0, help="least flat slack that passes")
@@ -66,7 +86,11 @@ def required(paths):
 
 
 def signoff_slack(report_path):
-    """{(check, mode, corner): slack in ps} from a sign-off run's report.json, and the databases it read."""
+    """Figures in ps from a sign-off run's report.json, and the databases it read.
+
+    The keys are (check, mode, corner) for each slack, the check alone for the level's worst
+    slack, and "period" for the clk_core period that the run timed.
+    """
     try:
         report = json.loads(report_path.read_text())
         figures = report["checks"]["slack"]["figures"]
@@ -75,15 +99,16 @@ def signoff_slack(report_path):
         raise Failure(f"cannot read {report_path}: {error}")
     except (KeyError, TypeError):
         raise Failure(f"{report_path} has no slack check (was timing run?)")
+    names = {(check, mode, corner): f"{check}_slack_{mode}_{corner}_ns"
+             for check in CHECKS for mode in MODES for corner in CORNERS}
+    names.update({check: f"{check}_slack_ns" for check in CHECKS})
+    names["period"] = "period_ns"
     slack = {}
-    for check in CHECKS:
-        for mode in MODES:
-            for corner in CORNERS:
-                name = f"{check}_slack_{mode}_{corner}_ns"
-                try:
-                    slack[check, mode, corner] = 1000 * float(figures[name]["value"])
-                except (KeyError, TypeError, ValueError):
-                    raise Failure(f"{report_path} has no number for {name}")
+    for key, name in names.items():
+        try:
+            slack[key] = 1000 * float(figures[name]["value"])
+        except (KeyError, TypeError, ValueError):
+            raise Failure(f"{report_path} has no number for {name}")
     return slack, databases
 
 
@@ -153,6 +178,7 @@ def session(mode, corner, files, options, folder):
         "FLAT_TILES": str(options.tiles),
         "FLAT_PATHS": str(options.paths),
         "FLAT_OUT": str(folder),
+        "CORE_PERIOD_PS": f"{options.period:g}",
     })
     start = time.monotonic()
     with open(folder / "sta.log", "w") as log:
@@ -171,16 +197,18 @@ def results(folder, mode, sources):
     for line in path.read_text().splitlines():
         key, _, value = line.partition(" ")
         found[key] = value
-    for check in CHECKS:
+    for name in [f"{check}_ps" for check in CHECKS] + ["period_ps"]:
         try:
-            found[f"{check}_ps"] = float(found[f"{check}_ps"])
+            found[name] = float(found[name])
         except (KeyError, ValueError):
-            raise Failure(f"{path} has no number for {check}_ps")
+            raise Failure(f"{path} has no number for {name}")
     return found
 
 
 def main():
-    options = arguments()
+    tile_level, top_level, period = grade()
+    options = arguments(tile_level, top_level)
+    options.period = period
     out = project_path(options.out)
     files = {name: project_path(getattr(options, name))
              for name in ("top_netlist", "top_spef", "tile_netlist", "tile_spef", "sdc")}
@@ -188,7 +216,11 @@ def main():
     sources = list(files.values())
     signoff, databases = {}, {}
     for level in ("tile", "top"):
-        signoff[level], databases[level] = signoff_slack(project_path(getattr(options, level + "_report")))
+        report = project_path(getattr(options, level + "_report"))
+        signoff[level], databases[level] = signoff_slack(report)
+        if abs(signoff[level]["period"] - period) > 0.05:
+            raise Failure(f"CORE_PERIOD_PS is {period:g} ps, and the {level}'s sign-off ({report}) timed clk_core "
+                          f"at {signoff[level]['period']:g} ps")
 
     sessions = {(mode, corner): out / "sessions" / f"{mode}_{corner}" for mode in MODES for corner in CORNERS}
     if not options.reuse:
@@ -218,7 +250,8 @@ def main():
     flat = {key: results(folder, key[0], sources) for key, folder in sessions.items()}
 
     print()
-    print(f"Flat timing of rxeq_top with {options.tiles} tiles as netlists, against sign-off (slack in ps)")
+    print(f"Flat timing of {top_level} with {options.tiles} tiles of {tile_level} as netlists, against sign-off "
+          f"(slack in ps)")
     print()
     print("diff: flat minus the worse of the two levels")
     print()
@@ -233,6 +266,27 @@ def main():
                 failures.append(f"{check} {mode} {corner}: {value:.1f} ps, from {found[check + '_from']} "
                                 f"to {found[check + '_to']}")
     print()
+
+    # period and agreement with sign-off
+    print(f"Against each level's worst slack and period (tolerance {TOLERANCE_PS:g} ps)")
+    print()
+    print(f"{'figure':12} {'flat':>9} {'tile':>9} {'top':>9} {'diff':>9}")
+    for check, corner in (("setup", "SS"), ("hold", "FF")):
+        value = min(flat[mode, corner][f"{check}_ps"] for mode in MODES)
+        tile, top = signoff["tile"][check], signoff["top"][check]
+        difference = value - min(tile, top)
+        print(f"{check + ' ' + corner:12} {value:9.1f} {tile:9.1f} {top:9.1f} {difference:9.1f}")
+        if abs(difference) > TOLERANCE_PS:
+            failures.append(f"{check} at {corner}: flat {value:.1f} ps, {abs(difference):.1f} ps from the worse "
+                            f"level's {min(tile, top):.1f} ps")
+    for corner in CORNERS:
+        timed = flat["func", corner]["period_ps"]
+        print(f"{'period ' + corner:12} {timed:9.1f} {signoff['tile']['period']:9.1f} {signoff['top']['period']:9.1f}")
+        for reference, name in ((period, "CORE_PERIOD_PS"), (signoff["tile"]["period"], "the tile's sign-off"),
+                                (signoff["top"]["period"], "the top's sign-off")):
+            if abs(timed - reference) > 0.05:
+                failures.append(f"func {corner} timed clk_core at {timed:g} ps, {name} at {reference:g} ps")
+    print()
     print("Worst paths:")
     for (mode, corner), found in flat.items():
         for check in CHECKS:
@@ -243,11 +297,12 @@ def main():
             print(f"Note: {name} has changed since the {level}'s sign-off run, whose figures are then out of date")
     print()
     if failures:
-        print(f"FLAT TIMING FAIL: {len(failures)} slack figures under {options.min_slack_ps:g} ps")
+        print(f"FLAT TIMING FAIL: {len(failures)} failures")
         for failure in failures:
             print("  " + failure)
         return 1
-    print(f"FLAT TIMING PASS: every slack at least {options.min_slack_ps:g} ps")
+    print(f"FLAT TIMING PASS: every slack at least {options.min_slack_ps:g} ps, clk_core at {period:g} ps as in both "
+          f"sign-offs, setup and hold within {TOLERANCE_PS:g} ps of the worse level")
     return 0
 
 
