@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The project's test command: model tests, benches and mutants at both levels, the tile
-# through global placement with its flow checks, and early sign-off of both levels
+# through global placement with its flow checks, and early sign-off of both levels at each
+# speed grade
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -40,12 +41,18 @@ top_function=$!
 step model_tests python3 -m pytest -q model/test_model.py
 step vectors_current vectors_current
 step bridge bash tests/bridge/run.sh
+step design_tile_113g signoff run signoff/rxeq_tile_113g.toml --only lock,design -j 1 --out build/signoff/ci_tile_113g
+step design_top_113g signoff run signoff/rxeq_top_113g.toml --only lock,design -j 1 --out build/signoff/ci_top_113g
 step sequencer bash tests/sequencer/run.sh
 step four_state bash tests/four_state/run.sh
 step flow_tile_global_place make ci-flow NUM_CORES=4
 step early_tile signoff run signoff/rxeq_tile.toml --early build/flow/rxeq_tile/results/3_3_place_gp.odb -j 4 --out build/signoff/ci_tile_early
+step early_tile_113g signoff run signoff/rxeq_tile_113g.toml --early build/flow/rxeq_tile/results/3_3_place_gp.odb -j 4 \
+    --out build/signoff/ci_tile_113g_early
 step flow_top_synth make top-synth NUM_CORES=4 TILE_ABSTRACT="$PWD/build/flow/rxeq_tile/views_placed"
 step early_top signoff run signoff/rxeq_top.toml --early build/flow/rxeq_top/results/1_2_yosys.v -j 4 --out build/signoff/ci_top_early
+step early_top_113g signoff run signoff/rxeq_top_113g.toml --early build/flow/rxeq_top/results/1_2_yosys.v -j 4 \
+    --out build/signoff/ci_top_113g_early
 
 step function_tile wait $tile_function
 cat build/ci/signoff_tile.log
