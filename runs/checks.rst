@@ -15,10 +15,12 @@ Each check that the project writes was run on the design and once on a bad input
      - the integrators' clock gate enable without ``core_reset`` (``rxeq_lms``)
      - ``FOUR-STATE unknown dec_sym at 63000`` and on, fails
    * - ``tests/bridge/run.sh``
-     - ``bridge: 70 passed, 0 failed`` (34 s)
-     - the bridge without its one-cycle wait after coming up
+     - ``bridge: 70 passed, 0 failed`` (34 s) at 0.9033 ns, later ``bridge: 142 passed, 0
+       failed`` (48 s) at both grades' periods
+     - the bridge without its one-cycle wait after coming up; a run at 0.8462 ns judged as one
+       at 0.9033 ns, and a run without ``+core_period_ns`` (both kept in ``run.sh``)
      - ``bridge: 21 passed, 49 failed``: replayed requests, stale read data, a request latency
-       of 16.88 core cycles
+       of 16.88 core cycles; the period cases are refused
    * - ``tests/sequencer/run.sh``
      - ``sequencer: 10 passed, 0 failed`` (15 s)
      - mutant 92 of the top's sign-off draw (bit 4 of ``lms_visits_done`` inverted in the hold
@@ -43,14 +45,75 @@ Each check that the project writes was run on the design and once on a bad input
        the chain start reported
    * - ``make targets`` (``tests/targets``)
      - channels, SLVT share and register-file slack pass; tile utilization fails (63.0%)
-     - ten runs kept in the target: limits past the measured figure, 17 tiles expected, the tile
-       database given as the top, a missing SPEF, a SPEF cut short, counter flops renamed
-     - each is refused with its reason (``targets: 13 passed, 1 failed`` on the design)
+     - twelve runs kept in the target: limits past the measured figure, 17 tiles expected, the
+       tile database given as the top, a missing SPEF, a SPEF cut short, counter flops renamed,
+       a tile SDC at the other grade's period, no ``CORE_PERIOD_PS``
+     - each is refused with its reason (``targets: 13 passed, 1 failed`` on the design, before
+       the two period cases were added)
    * - ``make flat-timing``, ``make flat-clocks`` (``tests/flat_timing``)
      - see ``flat_timing.txt``
      - missing netlist or SPEF, a sign-off report without slack, 15 tiles expected, a SPEF of
-       the placed tile with the routed netlist, limits set past the figures
+       the placed tile with the routed netlist, limits set past the figures; later the six
+       cases of ``refuse.sh``, run by the target
      - each exits 1 with its reason
 
 The bad inputs of the first five were scratch copies of the files named, not kept in the
 repository. Those of the last three are arguments or runs of their targets.
+
+Checks at the speed grade's period
+----------------------------------
+
+Scan shift, the targets, flat timing and the bridge test read 1.0's levels or a period of
+903.3 ps, so on the 113.4375 GBd grade they would have judged 1.0's layouts or the wrong clock
+and passed. Flat timing only printed its difference from sign-off, so it would have read
+57.1 ps better than both levels' sign-offs and still passed. These checks now take the grade's
+levels and period from make, and flat timing and the register-file report fail on a period
+other than the grade's. The grade's own levels were not built yet, so everything below ran on
+the 106.25 GBd build in ``build/`` (the final results of ``rxeq_tile`` and ``rxeq_top`` and
+their sign-off reports), with the default ``GRADE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before
+     - after
+   * - ``make flat-timing FLAT_ARGS="--jobs 3"``
+     - ``FLAT TIMING PASS``, setup +7.5 ps at SS, hold +6.6 ps at FF (make-signoff-4)
+     - the same figures, period 903.3 ps in both func sessions and both reports, setup 0.0 ps
+       and hold 2.1 ps from the worse level; ``FLAT TIMING PASS``, ``flat timing refusals: 6
+       passed, 0 failed``; 11 minutes
+   * - ``make flat-clocks``
+     - insertion 486.9 ps, skew 68.9 ps at SS
+     - the same, ``CLOCK SKEW PASS``
+   * - ``make targets``
+     - ``targets: 14 passed, 0 failed`` (make-signoff-4), register file +136.1 ps at SS
+     - ``targets: 16 passed, 0 failed``, the same figures, the report now says
+       ``period SS: clk_core at 903.3 ps``
+   * - ``make scan-shift``
+     - ``scan shift: 4 passed, 0 failed``
+     - the same
+   * - ``bash tests/bridge/run.sh``
+     - ``bridge: 70 passed, 0 failed`` at 0.9033 ns
+     - ``bridge: 142 passed, 0 failed``, 70 runs at each period and both period refusals
+
+The refusals of flat timing printed, among others::
+
+    FLAT TIMING FAIL: CORE_PERIOD_PS is 846.2 ps, and the tile's sign-off (.../rxeq_tile/report.json) timed clk_core at 903.3 ps
+      func SS timed clk_core at 903.3 ps, CORE_PERIOD_PS at 846.2 ps
+    CLOCK SKEW FAIL: the session in .../func_SS timed clk_core at 903.3 ps, and CORE_PERIOD_PS is 846.2
+      setup at SS: flat 7.5 ps, 57.1 ps from the worse level's -49.6 ps
+      hold at FF: flat 6.6 ps, 10.9 ps from the worse level's 17.5 ps
+
+The register-file report with the tile SDC at the other grade's period printed::
+
+    RF TIMING SS FAIL: clk_core at 846.2 ps, and CORE_PERIOD_PS is 903.3
+    RF TIMING FF FAIL: clk_core at 846.2 ps, and CORE_PERIOD_PS is 903.3
+
+The bridge bench now measures its own ``clk_core`` period. With the old precision of 1 ps, a
+copy of the bench printed ``core_period_ns=0.9040`` when asked for 0.9033 and
+``core_period_ns=0.8460`` for 0.8462, which ``run.sh`` would refuse, so the bench now runs at
+1 fs. The old bench therefore ran at 0.904 ns, 0.7 ps slower than the grade's clock.
+
+Not yet run: any of these checks on ``rxeq_tile_113g`` and ``rxeq_top_113g``, which do not
+exist yet.
