@@ -115,5 +115,31 @@ copy of the bench printed ``core_period_ns=0.9040`` when asked for 0.9033 and
 ``core_period_ns=0.8460`` for 0.8462, which ``run.sh`` would refuse, so the bench now runs at
 1 fs. The old bench therefore ran at 0.904 ns, 0.7 ps slower than the grade's clock.
 
+To see the sessions take the grade's period, flat timing also ran at 846.2 ps on the same
+1.0 layouts, judged against copies of the slack-only sign-off runs of those layouts at
+846.2 ps (``build/signoff/measure_tile_113g`` and ``measure_top_113g``, tile -49.6 ps, top
+-48.5 ps)::
+
+    CORE_PERIOD_PS=846.2 TILE_LEVEL=rxeq_tile TOP_LEVEL=rxeq_top python3 tests/flat_timing/flat_timing.py \
+        --jobs 3 --out build/flat_timing/g2_at_846 --tile-report ... --top-report ...
+
+    figure            flat      tile       top      diff
+    setup SS         -49.6     -49.6     -48.5      -0.0
+    hold FF            6.6       4.5       4.9       2.1
+    period SS        846.2     846.2     846.2
+    period FF        846.2     846.2     846.2
+
+    FLAT TIMING FAIL: 1 failures
+      setup func SS: -49.6 ps, from u_tile_0/u_sample_pipe/window[47]$_DFF_P_/QN to u_tile_0/u_ffe/output_sum[4].first_rows[90]$_DFF_P_/D
+
+Flat and hierarchical timing agree at the new period, and the run fails only on the slack that
+the grade's ECO has to recover. Flat setup at SS fell by exactly the 57.1 ps of the shorter
+period, and the hold figures did not move.
+
 Not yet run: any of these checks on ``rxeq_tile_113g`` and ``rxeq_top_113g``, which do not
-exist yet.
+exist yet, and ``tests/ci.sh`` as a whole, whose global placement and top synthesis would write
+into 1.0's build folders. Its new steps ran alone: ``--only lock,design`` of both grade
+configurations (14 and 8 s) and ``--early`` of each on the tile's placed database and the top's
+synthesized netlist (26 and 31 s), each ``SIGNOFF PARTIAL`` with every check run passing. The
+top's early run had no Liberty view of ``rxeq_tile_113g`` yet, so paths through the tiles were
+not judged there.

@@ -297,7 +297,7 @@ def main():
             print(f"Note: {name} has changed since the {level}'s sign-off run, whose figures are then out of date")
     print()
     if failures:
-        print(f"FLAT TIMING FAIL: {len(failures)} failures")
+        print(f"FLAT TIMING FAIL: {len(failures)} {'failure' if len(failures) == 1 else 'failures'}")
         for failure in failures:
             print("  " + failure)
         return 1
