@@ -322,13 +322,14 @@ GRADE_TILE_VIEWS := $(BUILD)/rxeq_tile_113g/views
 GRADE_TILE_MERGE_GDS := $(BUILD)/rxeq_top_113g/objects/rxeq_tile_merge.gds
 rxeq_top_113g.orfs_args = TILE_ABSTRACT=$(GRADE_TILE_VIEWS) TILE_GDS=$(GRADE_TILE_MERGE_GDS)
 
-# The grade's round may take every faster flavour of a cell in one swap, judges a swap by the path
-# through it (paths into one endpoint often arrive within a picosecond of each other), aims at 5 ps
+# The grade's round may take every faster flavour of a cell in one swap (the scan flops too, which
+# the don't-use list bars only from new placements), judges a swap by the path through it (paths
+# into one endpoint often arrive within a picosecond of each other), aims at 5 ps
 # of setup, stops at 3,000 swaps, keeps each level within the SLVT share of 28%, and keeps 20 ps of
 # hold on every path through a swapped cell that had it (the levels' own sessions read up to 20 ps
 # more hold than flat timing at a tile boundary).
-GRADE_ECO_ARGS := ECO_METAL_FREE=1 ECO_SWAP_STEPS=all ECO_SWAP_GAIN=path ECO_MAX_SWAPS=3000 ECO_SETUP_MARGIN=5 \
-	ECO_SLVT_LIMIT_PCT=28 ECO_HOLD_GUARD=20
+GRADE_ECO_ARGS := ECO_METAL_FREE=1 ECO_SWAP_STEPS=all ECO_SWAP_GAIN=path ECO_SWAP_BARRED=1 ECO_MAX_SWAPS=3000 \
+	ECO_SETUP_MARGIN=5 ECO_SLVT_LIMIT_PCT=28 ECO_HOLD_GUARD=20
 
 grade_eco.result = results/6_eco.done
 grade_eco.vars = NUM_CORES=$(NUM_CORES) $(GRADE_ECO_ARGS)
@@ -433,19 +434,28 @@ handoff-check:
 		TILE_SIGNOFF_REPORT=$(TILE_SIGNOFF_REPORT) TOP_SIGNOFF_REPORT=$(TOP_SIGNOFF_REPORT) \
 		bash tests/handoff/run.sh
 
-# Both levels from a clean checkout to GDS, sign-off of each, then the
-# project's own checks. Every step runs, and the target fails if any failed.
-.PHONY: signoff
+# Both levels of GRADE from a clean checkout to GDS, sign-off of each, then the project's own
+# checks. The 113.4375 GBd grade builds 106.25 GBd's levels first, since it is their ECO. Every
+# step runs, and the target fails if any failed. signoff-all does both grades in turn.
+.PHONY: signoff signoff-all
+grade_tile_goal := $(if $(GRADE),tile-abstract-$(GRADE),tile-abstract)
+grade_top_goal := $(if $(GRADE),top-eco-$(GRADE),top-eco)
 # The tile's sign-off runs first: the top's power, IR and levels checks read its report
 # (the top's [[macro]] report). Run side by side, the top found that report gone, since a
 # sign-off run empties its folder when it starts.
-signoff: tile-abstract top-eco
+signoff: $(grade_tile_goal) $(grade_top_goal)
 	status=0; \
-	signoff run signoff/rxeq_tile.toml -j 4 --out build/signoff/rxeq_tile || status=1; \
-	signoff run signoff/rxeq_top.toml -j 8 --out build/signoff/rxeq_top || status=1; \
+	signoff run signoff/$(TILE_LEVEL).toml -j 4 --out build/signoff/$(TILE_LEVEL) || status=1; \
+	signoff run signoff/$(TOP_LEVEL).toml -j 8 --out build/signoff/$(TOP_LEVEL) || status=1; \
 	for check in scan-shift flat-timing flat-clocks targets four-state; do \
-		$(MAKE) $$check || status=1; \
+		$(MAKE) $$check GRADE=$(GRADE) || status=1; \
 	done; \
+	exit $$status
+
+signoff-all:
+	status=0; \
+	$(MAKE) signoff GRADE= || status=1; \
+	$(MAKE) signoff GRADE=113g || status=1; \
 	exit $$status
 
 # The top's ECO drive-up in place (eco_swap.tcl) tried on the routed tile: resizes in a scratch

@@ -55,10 +55,12 @@ proc eco_swap::faster {inst} {
         return ""
     }
     set candidate ${base}_ASAP7_75t_[lindex $flavours [expr {$index + 1}]]
-    foreach pattern $::env(DONT_USE_CELLS) {
-        if {[string match $pattern $candidate]} {
-            return ""
-        }
+    # The scan flops are barred only so that synthesis and repair place no
+    # new ones. With ECO_SWAP_BARRED a barred cell already in the design may
+    # take another flavour of itself.
+    set barred_swap [expr {[setting ECO_SWAP_BARRED 0] && [barred $name]}]
+    if {[barred $candidate] && !$barred_swap} {
+        return ""
     }
     set master [[ord::get_db] findMaster $candidate]
     if {$master eq "NULL" || ![llength [get_lib_cells -quiet */$candidate]]} {
@@ -90,6 +92,15 @@ proc eco_swap::faster_flavours {inst steps} {
         apply $inst $original
     }
     return $found
+}
+
+proc eco_swap::barred {cell} {
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $cell]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc eco_swap::apply {inst cell} {
