@@ -384,53 +384,69 @@ $(TILE_PLACED_VIEWS)/rxeq_tile.lef:
 
 # hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, pin order and, for the
 # tile, the register-file timing report
+# Each level's views go to build/handoff/LEVEL under the cell's own name (rxeq_tile, rxeq_top), so
+# that the views of either grade drop into the same place. The sessions log there too, since the
+# levels' own folders are shared with other runs.
 HANDOFF := $(PROJECT)/build/handoff
+HANDOFF_TILE := $(HANDOFF)/$(TILE_LEVEL)
+HANDOFF_TOP := $(HANDOFF)/$(TOP_LEVEL)
+cell_of = $(or $($(1).base),$(1))
+handoff_logs = LOG_DIR=$(HANDOFF)/logs/$(1)
 .PHONY: handoff tile-handoff top-handoff handoff-check
 
 # Early and late timing views of level $(1) by script $(2) into folder $(3), one corner a session,
 # side by side, with the settings $(4)
 handoff_views = mkdir -p $(3) && jobs="" && for corner in slow fast typical; do \
-		$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/$(2) NUM_CORES=1 \
+		$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/$(2) NUM_CORES=1 $(call handoff_logs,$(1)) \
 			RUN_LOG_NAME_STEM=handoff_view_$$corner ABSTRACT_DIR=$(3) ABSTRACT_CORNER=$$corner $(4) & jobs="$$jobs $$!"; \
 	done; status=0; for job in $$jobs; do wait $$job || status=1; done; exit $$status
 
 # Constraints of level $(1) for each mode into folder $(2), as sign-off reads them, with the
 # register that the budgets count from named
 handoff_sdcs = for mode in func shift; do \
-		$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/write_mode_sdc.tcl NUM_CORES=1 \
-			RUN_LOG_NAME_STEM=handoff_sdc_$$mode SDC_MODE=$$mode SDC_OUT=$(2)/$(1)_$$mode.sdc || exit 1; \
+		$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/write_mode_sdc.tcl NUM_CORES=1 $(call handoff_logs,$(1)) \
+			RUN_LOG_NAME_STEM=handoff_sdc_$$mode SDC_MODE=$$mode SDC_OUT=$(2)/$(call cell_of,$(1))_$$mode.sdc || exit 1; \
 	done
 
-tile-handoff: tile-eco
-	mkdir -p $(HANDOFF)/rxeq_tile
-	$(call handoff_views,rxeq_tile,write_tile_view.tcl,$(HANDOFF)/rxeq_tile)
-	$(call handoff_sdcs,rxeq_tile,$(HANDOFF)/rxeq_tile)
-	$(call orfs,rxeq_tile) run RUN_SCRIPT=$(PROJECT)/flow/scripts/pin_order.tcl RUN_LOG_NAME_STEM=pin_order \
-		PIN_ORDER_FILE=$(HANDOFF)/rxeq_tile/rxeq_tile.pins
-	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/rxeq_tile/rxeq_tile.gds
-	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/rxeq_tile/rxeq_tile.v
-	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/rxeq_tile/rxeq_tile.spef
-	CORE_PERIOD_PS=$(rxeq_tile.period) bash tests/targets/rf_timing.sh --netlist $(TILE_RESULTS)/6_final.v --spef $(TILE_RESULTS)/6_final.spef \
-		--report $(HANDOFF)/rxeq_tile/rxeq_tile_register_file_timing.rpt
+# pin order, GDS, netlist and SPEF of level $(1) into folder $(2)
+define handoff_copies
+$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/pin_order.tcl $(call handoff_logs,$(1)) RUN_LOG_NAME_STEM=pin_order \
+	PIN_ORDER_FILE=$(2)/$(call cell_of,$(1)).pins
+$(foreach ext,gds v spef,cp $(BUILD)/$(1)/results/6_final.$(ext) $(2)/$(call cell_of,$(1)).$(ext) &&) true
+endef
 
-# The top's views read the tile's own hand-off views, which the read-back's netlist session of the
-# top reads too.
-top-handoff: top-eco tile-handoff
-	mkdir -p $(HANDOFF)/rxeq_top
-	$(call handoff_views,rxeq_top,write_top_abstract.tcl,$(HANDOFF)/rxeq_top,TILE_VIEWS=$(HANDOFF)/rxeq_tile)
-	$(call handoff_sdcs,rxeq_top,$(HANDOFF)/rxeq_top)
-	$(call orfs,rxeq_top) run RUN_SCRIPT=$(PROJECT)/flow/scripts/pin_order.tcl RUN_LOG_NAME_STEM=pin_order \
-		PIN_ORDER_FILE=$(HANDOFF)/rxeq_top/rxeq_top.pins
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/rxeq_top/rxeq_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/rxeq_top/rxeq_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/rxeq_top/rxeq_top.spef
+tile-handoff: $(if $(GRADE),tile-eco-113g,tile-eco)
+	mkdir -p $(HANDOFF_TILE)
+	$(call handoff_views,$(TILE_LEVEL),write_tile_view.tcl,$(HANDOFF_TILE))
+	$(call handoff_sdcs,$(TILE_LEVEL),$(HANDOFF_TILE))
+	$(call handoff_copies,$(TILE_LEVEL),$(HANDOFF_TILE))
+	CORE_PERIOD_PS=$($(TILE_LEVEL).period) bash tests/targets/rf_timing.sh --netlist $(HANDOFF_TILE)/rxeq_tile.v \
+		--spef $(HANDOFF_TILE)/rxeq_tile.spef --report $(HANDOFF_TILE)/rxeq_tile_register_file_timing.rpt
+
+# The top's views read the tile's own hand-off views of the same grade, which the read-back's
+# netlist session of the top reads too.
+top-handoff: $(if $(GRADE),top-eco-113g,top-eco) tile-handoff
+	mkdir -p $(HANDOFF_TOP)
+	$(call handoff_views,$(TOP_LEVEL),write_top_abstract.tcl,$(HANDOFF_TOP),TILE_VIEWS=$(HANDOFF_TILE))
+	$(call handoff_sdcs,$(TOP_LEVEL),$(HANDOFF_TOP))
+	$(call handoff_copies,$(TOP_LEVEL),$(HANDOFF_TOP))
 
 handoff: tile-handoff top-handoff
 
 # Every hand-off view read back, and the bad copies that each read-back must refuse. Port timing
-# is also held to a sign-off report when TILE_SIGNOFF_REPORT or TOP_SIGNOFF_REPORT names one.
+# is also held to a sign-off report when TILE_SIGNOFF_REPORT or TOP_SIGNOFF_REPORT names one. The
+# top's fast views are written a second time first, and the read-back holds them to the handed-over
+# ones byte for byte. A grade's LEF and pin order are held to those of release 1.0 in
+# build/handoff/rxeq_tile and rxeq_top.
+HANDOFF_CHECK := $(PROJECT)/build/handoff_check/$(TOP_LEVEL)
+HANDOFF_REWRITE := $(HANDOFF_CHECK)_rewrite
 handoff-check:
-	$(check_env) HANDOFF=$(HANDOFF) TILE_ODB=$(TILE_RESULTS)/6_final.odb TOP_ODB=$(TOP_RESULTS)/6_final.odb \
+	rm -rf $(HANDOFF_REWRITE) && mkdir -p $(HANDOFF_REWRITE)
+	$(call orfs,$(TOP_LEVEL)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/write_top_abstract.tcl NUM_CORES=1 \
+		LOG_DIR=$(HANDOFF_REWRITE) RUN_LOG_NAME_STEM=view_fast ABSTRACT_DIR=$(HANDOFF_REWRITE) ABSTRACT_CORNER=fast \
+		TILE_VIEWS=$(HANDOFF_TILE) > /dev/null 2>&1 || true
+	$(check_env) HANDOFF=$(HANDOFF) HANDOFF_CHECK_OUT=$(HANDOFF_CHECK) HANDOFF_REWRITE=$(HANDOFF_REWRITE) \
+		TILE_ODB=$(BUILD)/$(TILE_LEVEL)/results/6_final.odb TOP_ODB=$(BUILD)/$(TOP_LEVEL)/results/6_final.odb \
 		TILE_SIGNOFF_REPORT=$(TILE_SIGNOFF_REPORT) TOP_SIGNOFF_REPORT=$(TOP_SIGNOFF_REPORT) \
 		bash tests/handoff/run.sh
 

@@ -361,6 +361,49 @@ proc handoff::rewrite_view {lines side timing anchors corrections capacitances} 
     return $written
 }
 
+# timing groups of each pin in order of their related pin
+# write_timing_model gives a pin's groups for two clocks in either order from one run to the
+# next (scan_en of the top), so they are sorted to make the views repeat byte for byte. The sort
+# is stable, and groups of one related pin keep the order they were written in.
+proc handoff::sort_timing_groups {lines} {
+    set sorted {}
+    set count [llength $lines]
+    set index 0
+    while {$index < $count} {
+        set line [lindex $lines $index]
+        lappend sorted $line
+        incr index
+        if {![regexp {^(\s+)pin\("[^"]+"\) \{$} $line -> indent]} {
+            continue
+        }
+        set groups {}
+        set start ""
+        while {$index < $count && [lindex $lines $index] ne "$indent\}"} {
+            set line [lindex $lines $index]
+            if {$line eq "$indent  timing() \{"} {
+                set start $index
+                set related ""
+            } elseif {$start eq ""} {
+                if {[llength $groups]} {
+                    error "handoff: a line between the timing groups of the pin at line $index"
+                }
+                lappend sorted $line
+            } else {
+                regexp {^\s+related_pin : "([^"]+)";$} $line -> related
+                if {$line eq "$indent  \}"} {
+                    lappend groups [list $related [lrange $lines $start $index]]
+                    set start ""
+                }
+            }
+            incr index
+        }
+        foreach group [lsort -index 0 $groups] {
+            lappend sorted {*}[lindex $group 1]
+        }
+    }
+    return $sorted
+}
+
 # Early and late views
 # The late view, written by write_timing_model at $view, is rewritten in
 # place and the early view is written beside it. The reference says how
@@ -370,7 +413,7 @@ proc handoff::rewrite_view {lines side timing anchors corrections capacitances} 
 # session stands.
 proc handoff::write_views {view reference spef} {
     set file [open $view]
-    set lines [split [read $file] "\n"]
+    set lines [sort_timing_groups [split [read $file] "\n"]]
     close $file
 
     set clock_names [clock_ports]

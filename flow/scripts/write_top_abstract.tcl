@@ -32,6 +32,11 @@ source $::env(SDC_FILE)
 handoff::stop_recording
 rename ::set_driving_cell {}
 rename ::sdc_driving_cell ::set_driving_cell
+
+# rst_core_n's bound of one core period to its synchroniser ignores clock latency, which no check
+# against the clock pin can carry. Its setup is written as a plain clk_core input's instead, with
+# the derate on the synchroniser's clock, and the hand-off SDC keeps the bound.
+unset_path_exceptions -setup -from [get_ports rst_core_n]
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_clock_latency -source 0 [all_clocks]

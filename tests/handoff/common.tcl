@@ -38,6 +38,20 @@ proc clock_ports {} {
 # The paths are searched port by port: the slack property of a port vertex
 # can be finite where no path is timed (a port under case analysis, an
 # input that nothing reads).
+proc port_slacks {port} {
+    set direction [get_property $port direction]
+    set worst [dict create max INF min INF]
+    foreach path_end [find_timing_paths [expr {$direction eq "input" ? "-from" : "-to"}] $port \
+            -path_delay min_max -group_path_count 1 -endpoint_path_count 1] {
+        set check [$path_end min_max]
+        set slack [get_property $path_end slack]
+        if {[dict get $worst $check] eq "INF" || $slack < [dict get $worst $check]} {
+            dict set worst $check $slack
+        }
+    }
+    return $worst
+}
+
 proc write_port_slacks {file} {
     set clocks [clock_ports]
     foreach port [concat [all_inputs] [all_outputs]] {
@@ -45,16 +59,20 @@ proc write_port_slacks {file} {
         if {$name in $clocks} {
             continue
         }
-        set direction [get_property $port direction]
-        set worst [dict create max INF min INF]
-        foreach path_end [find_timing_paths [expr {$direction eq "input" ? "-from" : "-to"}] $port \
-                -path_delay min_max -group_path_count 1 -endpoint_path_count 1] {
-            set check [$path_end min_max]
-            set slack [get_property $path_end slack]
-            if {[dict get $worst $check] eq "INF" || $slack < [dict get $worst $check]} {
-                dict set worst $check $slack
-            }
+        set worst [port_slacks $port]
+        puts $file [format "slack %s %s %s %s" $name [get_property $port direction] [dict get $worst max] \
+            [dict get $worst min]]
+    }
+}
+
+# Inputs named in HANDOFF_BOUND_INPUTS lose the setup side of their exceptions, the bound that
+# ignores clock latency, and are timed against the clock like any other input.
+proc drop_bounds {} {
+    foreach name $::env(HANDOFF_BOUND_INPUTS) {
+        set port [get_ports -quiet $name]
+        if {![llength $port]} {
+            fail "no input $name to time without its bound"
         }
-        puts $file [format "slack %s %s %s %s" $name $direction [dict get $worst max] [dict get $worst min]]
+        unset_path_exceptions -setup -from $port
     }
 }

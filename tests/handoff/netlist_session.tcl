@@ -63,6 +63,12 @@ foreach clock [all_clocks] {
     puts $out "mean_arrival [get_name $clock] [mean_clock_arrival [get_name $clock]]"
 }
 
+# bounds that the view cannot carry, then the same inputs as the view times them
+foreach name $::env(HANDOFF_BOUND_INPUTS) {
+    puts $out "bound $name [dict get [port_slacks [get_ports $name]] max]"
+}
+drop_bounds
+
 write_port_slacks $out
 close $out
 puts "HANDOFF NETLIST $level $corner read"

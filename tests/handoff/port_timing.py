@@ -11,7 +11,7 @@ GROUPS = [("input", "setup"), ("input", "hold"), ("output", "setup"), ("output",
 
 
 def read_session(path):
-    pins = {"lef_pin": {}, "lib_pin": {}, "early_lib_pin": {}, "netlist_pin": {}, "supply": {}}
+    pins = {"lef_pin": {}, "lib_pin": {}, "early_lib_pin": {}, "netlist_pin": {}, "supply": {}, "bound": {}}
     slacks = {}
     with open(path) as lines:
         for line in lines:
@@ -76,8 +76,8 @@ def main():
     parser.add_argument("--tolerance", type=float, default=5.0, help="ps")
     parser.add_argument("--signoff", help="sign-off report.json of the routed database")
     parser.add_argument("--database", help="the routed database that the views come from, with --signoff")
-    parser.add_argument("--exempt", action="append", default=[],
-                        help="a port whose figures are shown but not compared")
+    parser.add_argument("--bound", action="append", default=[],
+                        help="an input whose SDC bound ignores clock latency, compared as a clocked input")
     args = parser.parse_args()
 
     view_pins, view_slacks = read_session(args.view)
@@ -105,9 +105,6 @@ def main():
             if math.isinf(netlist_value) and math.isinf(view_value):
                 continue
             gap = view_value - netlist_value
-            if name in args.exempt:
-                print(f"exempt {name} {check}: {view_value:.1f} ps from the view, {netlist_value:.1f} ps from the netlist")
-                continue
             rows[(direction, check)].append((name, view_value, netlist_value, gap))
             if not math.isfinite(gap) or abs(gap) > args.tolerance:
                 mismatches.append(f"{name} {check} {view_value:.1f} ps from the view, "
@@ -131,6 +128,21 @@ def main():
         widest = max(group_rows, key=lambda row: abs(row[3]))
         print(f"{direction + ' ' + check:14} {worst_view[(direction, check)]:9.1f} {worst[2]:9.1f}  "
               f"{worst[0]:28} {abs(widest[3]):11.1f}  {widest[0]}")
+
+    # A bound that ignores clock latency has no place in a view, whose checks count from the clock
+    # pin. Both sessions time such an input without it, and the netlist session gives the bound's
+    # own slack.
+    for name in args.bound:
+        compared = [row for row in rows[("input", "setup")] if row[0] == name]
+        bound = float(netlist_pins["bound"].get(name, "nan"))
+        if not compared:
+            problems.append(f"{name} has no setup slack to compare without its bound")
+        else:
+            print(f"bound {name}: compared without its bound, setup {compared[0][1]:.1f} ps from the view, "
+                  f"{compared[0][2]:.1f} ps from the netlist; the bound itself, which ignores clock latency, "
+                  f"is met by {bound:.1f} ps in the netlist")
+        if not math.isfinite(bound):
+            problems.append(f"the netlist session gives no slack of {name}'s bound")
 
     if args.signoff:
         if not args.database:

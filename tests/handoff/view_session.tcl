@@ -185,6 +185,7 @@ foreach line $lines {
     set command ""
 }
 puts $out "budgets_moved $moved"
+drop_bounds
 
 write_port_slacks $out
 close $out
