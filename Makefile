@@ -325,11 +325,12 @@ rxeq_top_113g.orfs_args = TILE_ABSTRACT=$(GRADE_TILE_VIEWS) TILE_GDS=$(GRADE_TIL
 # The grade's round may take every faster flavour of a cell in one swap (the scan flops too, which
 # the don't-use list bars only from new placements), judges a swap by the path through it (paths
 # into one endpoint often arrive within a picosecond of each other), aims at 5 ps
-# of setup, stops at 3,000 swaps, keeps each level within the SLVT share of 28%, and keeps 20 ps of
-# hold on every path through a swapped cell that had it (the levels' own sessions read up to 20 ps
-# more hold than flat timing at a tile boundary).
+# of setup, stops at 3,000 swaps, and keeps each level within the SLVT share of 28%. A swap keeps
+# 20 ps of hold on every path through the swapped cell with a tile at one end, and 10 ps on the
+# others, where they had it: the top's own session reads up to 19.5 ps more hold than flat timing
+# at a tile boundary, and a tile's own session 4 to 6 ps more than flat timing inside it.
 GRADE_ECO_ARGS := ECO_METAL_FREE=1 ECO_SWAP_STEPS=all ECO_SWAP_GAIN=path ECO_SWAP_BARRED=1 ECO_MAX_SWAPS=3000 \
-	ECO_SETUP_MARGIN=5 ECO_SLVT_LIMIT_PCT=28 ECO_HOLD_GUARD=20
+	ECO_SETUP_MARGIN=5 ECO_SLVT_LIMIT_PCT=28 ECO_HOLD_GUARD=20 ECO_HOLD_GUARD_INSIDE=10
 
 grade_eco.result = results/6_eco.done
 grade_eco.vars = NUM_CORES=$(NUM_CORES) $(GRADE_ECO_ARGS)

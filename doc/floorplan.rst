@@ -495,8 +495,11 @@ delay cells.
 Constraints
 -----------
 
-``constraints/rxeq_tile.sdc`` and ``constraints/rxeq_top.sdc`` serve both modes. The mode is taken
-from ``SIGNOFF_MODE`` and is ``func`` when that is unset, as in the flow.
+``constraints/rxeq_tile.sdc`` and ``constraints/rxeq_top.sdc`` serve both modes and both speed
+grades. The mode is taken from ``SIGNOFF_MODE`` and is ``func`` when that is unset, as in the
+flow. The functional core period comes from ``CORE_PERIOD_PS`` (903.3 or 846.2), and the SDC
+stops with an error when it is not set, so no tool can time a grade at the other grade's period.
+The crossing and reset bounds of the top follow the same setting.
 
 .. list-table::
    :header-rows: 1
@@ -505,7 +508,7 @@ from ``SIGNOFF_MODE`` and is ``func`` when that is unset, as in the flow.
      - clocks
      - ports
    * - ``func``
-     - ``clk_core`` 903.3 ps, ``hclk`` 2.5 ns
+     - ``clk_core`` 903.3 ps (846.2 ps in the 113.4375 GBd grade), ``hclk`` 2.5 ns
      - the budgets above and in :doc:`interface`
    * - ``shift``
      - both 10 ns
@@ -604,15 +607,111 @@ made before the stamps existed.
    * - ``handoff``
      - GDS, LEF, Liberty by corner, netlist, SPEF, SDC and pin order of both levels, and the
        register-file timing report, in ``build/handoff/``
+   * - ``tile-eco-113g``, ``tile-abstract-113g``, ``top-eco-113g``
+     - the 113.4375 GBd grade's ECO stages and the views of its tile
    * - ``signoff``
-     - both levels to GDS and through their ECO stages, ``signoff run`` on each, then the
-       project's own checks
+     - both levels of ``GRADE`` to GDS and through their ECO stages, ``signoff run`` on each,
+       then the project's own checks at that grade's period
+   * - ``signoff-all``
+     - ``signoff`` for 106.25 GBd, then for 113.4375 GBd
    * - ``flow-check``
      - ``tests/flow_check/check_flow.py`` on both placed databases
    * - ``ci-flow``
      - the tile through global placement, then its constraints, supplies and floorplan
    * - ``flow-stamps``
      - the stamps of every stage whose result is in the build folder, without running it
+
+Speed grades
+------------
+
+The block comes in two grades with one RTL, outline and pin list, so that either drops into the
+same place on the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk_core``
+     - levels
+     - built as
+   * - 106.25 GBd (release 1.0)
+     - 903.3 ps
+     - ``rxeq_tile``, ``rxeq_top``
+     - the flow above
+   * - 113.4375 GBd
+     - 846.2 ps
+     - ``rxeq_tile_113g``, ``rxeq_top_113g``
+     - a metal-free ECO of the 106.25 GBd levels
+
+The Makefile gives each level its period and passes it as ``CORE_PERIOD_PS`` to every ORFS
+session and stage stamp, and ``GRADE`` (empty, or ``113g``) picks the levels that ``make
+signoff`` builds and that the project's checks judge. A grade level's ORFS sessions read the
+configuration of its base level, with results under ``build/flow/rxeq_tile_113g/`` and so on.
+
+Each level of the 113.4375 GBd grade is the ECO stage ``grade_eco`` on the final layout of the
+same level at 106.25 GBd (``make tile-eco-113g``, ``tile-abstract-113g``, ``top-eco-113g``). It
+first times that layout with a partial sign-off at 846.2 ps (``build/signoff/LEVEL_start``),
+then runs the metal-free round of ``flow/scripts/eco_swap.tcl`` in ``eco.tcl``, which must
+agree with that sign-off within 3 ps before it edits. The round changes only threshold-voltage
+flavours. ASAP7 draws the three flavours of a cell with the same outline and pins, so every
+wire, via, pin and cell place stays, and only the implant layers of the GDS change. The tile
+goes first, and the top's round times the grade's tile views. The grade's sign-off
+configurations hold the result to 1.0's database with a ``[frozen]`` table (ports, logic,
+placement, pins, pin order, outline, and every metal and via layer).
+
+The grade's round takes these settings (``GRADE_ECO_ARGS`` in the Makefile). 1.0's round keeps
+the defaults, under which it makes the same 17 changes as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - grade
+     - default
+     - effect
+   * - ``ECO_SWAP_STEPS``
+     - ``all``
+     - 1
+     - a swap may take any faster flavour, not only the next one
+   * - ``ECO_SWAP_GAIN``
+     - ``path``
+     - ``endpoint``
+     - a swap is judged by the path through the swapped cell, with the endpoint no worse,
+       because several paths into one S6 product register often arrive within a picosecond
+       of each other
+   * - ``ECO_SWAP_BARRED``
+     - 1
+     - 0
+     - the scan flops may take another flavour of themselves (the don't-use list bars them
+       only from new placements)
+   * - ``ECO_SETUP_MARGIN``
+     - 5 ps
+     - 3 ps
+     - the setup slack that the round aims at
+   * - ``ECO_MAX_SWAPS``
+     - 3,000
+     - 200
+     - the cap of the setup round, which prints a stop when it is reached
+   * - ``ECO_SLVT_LIMIT_PCT``
+     - 28
+     - 28
+     - a swap that would take the level over this SLVT share is refused
+   * - ``ECO_HOLD_GUARD``
+     - 20 ps
+     - none
+     - no swap takes a path through the swapped cell with a tile at one end below 20 ps of
+       hold at either corner, or lower than it was if it was already below
+   * - ``ECO_HOLD_GUARD_INSIDE``
+     - 10 ps
+     - the same as ``ECO_HOLD_GUARD``
+     - the same for the other paths through the swapped cell
+
+The hold guards are there because a level's own session does not see all of the hold that flat
+timing sees. The top's tile views read up to 19.5 ps more hold than flat timing on paths into
+and out of tiles, flat timing reads 4 to 6 ps less hold inside a tile than the tile's own
+session, and a faster scan flop gives its scan path less hold. A path has a tile at one end
+when it starts at an input or ends at an output of the tile, or, at the top, starts or ends in
+a tile.
 
 Synthesis maps to LVT and RVT cells only, with LVT first, so flops and clock buffers are LVT.
 Mapped with SLVT as well, a third of the tile's cells came out SLVT against the limit of 28%.

@@ -159,34 +159,54 @@ proc eco_swap::record {inst from to reason} {
 }
 
 # The worst hold slack at each corner of the paths through an instance's
-# outputs, as {corner ps}
+# outputs, as {corner {boundary ps inside ps}}. Boundary paths have a tile
+# at one end: they start at an input or end at an output of the tile, or
+# start or end in a tile at the top.
 proc eco_swap::hold_through {inst} {
     set pins [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    set tiles [get_cells -quiet -filter "is_macro"]
+    if {[llength $tiles]} {
+        set sides [list [list -from $tiles] [list -to $tiles]]
+    } else {
+        set sides [list [list -from [all_inputs]] [list -to [all_outputs]]]
+    }
     set through {}
     foreach corner {slow fast} {
-        set worst 1e30
-        foreach pin $pins {
-            set ends [sta::find_timing_paths -through $pin -path_delay min -corner $corner \
-                -group_path_count 1 -endpoint_path_count 1]
-            if {[llength $ends]} {
-                set worst [expr {min($worst, [sta::time_sta_ui [[lindex $ends 0] slack]])}]
-            }
+        set boundary 1e30
+        foreach side $sides {
+            set boundary [expr {min($boundary, [worst_hold $pins $corner $side])}]
         }
-        dict set through $corner $worst
+        dict set through $corner [list $boundary [worst_hold $pins $corner {}]]
     }
     return $through
 }
 
-# Hold guard: where ECO_HOLD_GUARD is set, a swap may not take any path
-# through the swapped cell below the guard at either corner, unless the path
-# was already below it, and then no lower. A level's own session reads up to
-# 20 ps more hold on paths into and out of tiles than flat timing does, so
-# the guard stands in for the flat check on every swap.
+proc eco_swap::worst_hold {pins corner side} {
+    set worst 1e30
+    foreach pin $pins {
+        set ends [sta::find_timing_paths {*}$side -through $pin -path_delay min -corner $corner \
+            -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $ends]} {
+            set worst [expr {min($worst, [sta::time_sta_ui [[lindex $ends 0] slack]])}]
+        }
+    }
+    return $worst
+}
+
+# Hold guard: where ECO_HOLD_GUARD is set, a swap may not take a boundary
+# path through the swapped cell below that guard at either corner, nor any
+# other path through it below ECO_HOLD_GUARD_INSIDE, unless the path was
+# already below, and then no lower. The top's own session reads up to
+# 19.5 ps more hold at a tile boundary than flat timing does, and inside a
+# tile flat timing reads 4 to 6 ps less than the tile's own session, so the
+# guards stand in for the flat check on every swap.
 proc eco_swap::hold_guard_allows {before after} {
-    set guard [setting ECO_HOLD_GUARD ""]
-    dict for {corner slack} $after {
-        if {$slack < min([dict get $before $corner], $guard) - 0.01} {
-            return 0
+    set guards [list [setting ECO_HOLD_GUARD ""] [setting ECO_HOLD_GUARD_INSIDE [setting ECO_HOLD_GUARD ""]]]
+    dict for {corner slacks} $after {
+        foreach slack $slacks was [dict get $before $corner] guard $guards {
+            if {$slack < min($was, $guard) - 0.01} {
+                return 0
+            }
         }
     }
     return 1
