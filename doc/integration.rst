@@ -530,8 +530,11 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels to ``build/handoff/rxeq_tile/`` and
 ``build/handoff/rxeq_top/``, from each level's layout under sign-off (the ECO stage's result).
-The timing views are written one corner a session, and the top's are written against the tile's
-own hand-off views.
+``make handoff GRADE=113g`` writes those of the 113.4375 GBd grade to
+``build/handoff/rxeq_tile_113g/`` and ``build/handoff/rxeq_top_113g/``. The files and cells are
+named ``rxeq_tile`` and ``rxeq_top`` at both grades, so either folder fits the same place in the
+chip. The timing views are written one corner a session, and the top's are written against the
+tile's own hand-off views of the same grade.
 
 .. list-table::
    :header-rows: 1
@@ -560,7 +563,8 @@ own hand-off views.
    * - pin order
      - the order of the pins along each edge
    * - register-file timing
-     - the tile's worst slack of the counter increment and level read paths at SS and FF
+     - the tile's worst slack of the counter increment and level read paths at SS and FF, at
+       the grade's ``clk_core`` period
 
 The two views of a corner hold the same cell with the same checks. The early view has the
 clock-to-output delays of the shortest paths and the smallest pin capacitances, so it must be
@@ -569,8 +573,9 @@ read for the early analysis only, as in OpenSTA::
     read_liberty -max rxeq_top_slow.lib
     read_liberty -min rxeq_top_slow_early.lib
 
-The clock-to-output delays are tables over the slew at the clock pin and the load on the
-output, and are taken without the derates, which chip integration applies. Both views are exact
+Each pin's timing groups are listed in order of their related pin, so a view written twice
+from the same layout is the same to the byte. The clock-to-output delays are tables over the slew
+at the clock pin and the load on the output, and are taken without the derates, which chip integration applies. Both views are exact
 where the SDC puts the block, with a ``BUFx2_ASAP7_75t_R`` driving every input pin and 5 fF on
 every output. Each input's check values are corrected so that a lumped driver in front of the
 pin's capacitance gives the slack that the same driver gives through the pin's own wire, which
@@ -583,15 +588,20 @@ reads the LEF into OpenROAD, times each level's LEF and Liberty at every corner 
 instance against a session of the netlist and SPEF with the committed ``func`` constraints,
 port by port within 5 ps, checks the GDS for one top cell, no empty cell, the kit's layers and
 cells and, in the top, 16 placements equal to the tile's own GDS, and checks the pin order
-against the LEF and the register-file report for its verdict. It must also refuse seven bad
-copies of the tile's views, among them the early and the late view swapped. For each level it
-also holds the views' worst port slacks, within the same 5 ps, to those of the level's sign-off
-report of the same database.
+against the LEF and the register-file report for its verdict and its ``clk_core`` period. It
+writes the top's fast views a second time and compares them with the handed-over ones byte for
+byte. For the 113.4375 GBd grade it also holds each level's LEF and pin order to release 1.0's:
+the same outline, the same pins with their directions, layers and shapes, the same obstructions
+on the metal and via layers, and the same pin order. It must also refuse ten bad copies, among
+them the early and the late view swapped, a LEF with one pin moved by a track and a top view
+with ``scan_en``'s timing groups in the other order. For each level it also holds the views'
+worst port slacks, within the same 5 ps, to those of the level's sign-off report of the same
+database. ``make handoff-check GRADE=113g`` runs the same read-back on the grade's views.
 
-.. figures from run handoff-4
+.. figures from run handoff-5
 
-In handoff-4 both levels' views were written from the release layouts and read back, and all
-20 checks of the read-back passed:
+In handoff-5 both levels' views of release 1.0 were written and read back, and all 24 checks of
+the read-back passed:
 
 .. list-table::
    :header-rows: 1
@@ -602,7 +612,7 @@ In handoff-4 both levels' views were written from the release layouts and read b
      - ``rxeq_top``
    * - port timing, largest gap between view and netlist at SS, TT and FF
      - 1.9, 1.3 and 1.8 ps over 496 port slacks
-     - 1.6, 0.7 and 0.7 ps over 6,424 port slacks
+     - 1.6, 0.7 and 0.7 ps over 6,425 port slacks
    * - worst output slack at SS, view against sign-off
      - setup 68.8 and 68.9 ps, hold 95.7 and 95.9 ps
      - setup 155.1 and 153.5 ps, hold 69.9 and 68.9 ps
@@ -614,16 +624,20 @@ In handoff-4 both levels' views were written from the release layouts and read b
      - 250 pins, each on its LEF shape and edge
      - 3,241 pins, each on its LEF shape and edge
    * - register-file report
-     - worst setup 136.1 ps at SS and worst hold 31.3 ps at FF, ``RF TIMING PASS``
+     - worst setup 136.1 ps at SS and worst hold 31.3 ps at FF at 903.3 ps, ``RF TIMING PASS``
      -
-   * - bad copies of the tile's views
-     - all seven refused
+   * - fast Liberty views written a second time
+     -
+     - the same to the byte
+   * - bad copies
+     - all ten refused
      -
 
-``rst_core_n`` is left out of the top's comparison. The SDC bounds it to its synchroniser with
-``set_max_delay -ignore_clock_latency``, which a view can only carry as a setup check against
-the clock pin, so the view reads 1,261.6 ps of slack where the netlist reads 829.2 ps at SS.
-The hand-off SDC carries the bound itself.
+The SDC bounds ``rst_core_n`` to its synchroniser with ``set_max_delay
+-ignore_clock_latency``, which no check against the clock pin can carry. Its view therefore
+carries the setup check of a plain ``clk_core`` input, with the derates, and the hand-off SDC
+carries the bound. The read-back times ``rst_core_n`` that way in both sessions, where view and
+netlist agree (1,218.8 ps at SS), and prints the bound's own slack from the netlist (829.2 ps).
 
 The read-back does not check the following:
 
@@ -635,9 +649,6 @@ The read-back does not check the following:
 - DRC and LVS of the hand-off GDS, which is a copy of the layout that sign-off checks
 - the register-file report beyond its verdict lines
 - the internal power in the Liberty views
-
-The top's Liberty files are not repeatable byte for byte. The two clocks' timing groups of
-``scan_en`` came out in the other order in handoff-4 than in handoff-3, with the same content.
 
 Neither level's views have an input-to-output arc. The writer would keep the late delay of such
 an arc in the early view.

@@ -457,3 +457,126 @@ the view, 829.2 ps from the netlist at SS).
 Not checked here: the views' timing in mode ``shift`` beyond the SDC being present, the SPEF at
 other corners, the netlist's function, the top's LEF against its layout beyond the pin order
 and the read-back session, and the Liberty views' internal power.
+
+Both grades, and the release's views again (handoff-5)
+------------------------------------------------------
+
+The hand-off goals now take ``GRADE``. ``make handoff GRADE=113g`` writes the views of
+``rxeq_tile_113g`` and ``rxeq_top_113g`` to ``build/handoff/rxeq_tile_113g/`` and
+``build/handoff/rxeq_top_113g/``, and ``make handoff-check GRADE=113g`` reads them back. The
+files keep the cell names ``rxeq_tile`` and ``rxeq_top`` at both grades, so a grade's folder
+drops in where 1.0's went. The sessions log to ``build/handoff/logs/LEVEL`` instead of the
+levels' own folders. Three changes came with this.
+
+The top's Liberty is sorted. ``write_timing_model`` gave ``scan_en``'s timing groups for
+``clk_core`` and ``hclk`` in either order (handoff-4 against handoff-3). ``handoff_timing.tcl``
+now puts each pin's groups in order of their related pin before it writes the late and early
+views, and groups of one clock keep their order. On 1.0's views the sort changes nothing, since
+handoff-4 happened to have ``clk_core`` first.
+
+``rst_core_n`` is compared. Its only bound, one core period to the synchroniser with
+``-ignore_clock_latency``, cannot be carried by a check against the clock pin, so both read-back
+sessions now drop the setup side of that exception (``unset_path_exceptions -setup``) and time
+the pin as a plain ``clk_core`` input, which is what the view's check stands for. The netlist
+session records the bound's own slack first. The writer had corrected the view's setup value for
+OCV under the bound, where the synchroniser's clock carries no derate, so the early derate on
+that clock was missing from it. ``write_top_abstract.tcl`` now drops the bound too before it
+times the correction. This moved ``rst_core_n``'s setup values by 21.9 ps at SS, and the view and
+the netlist now agree to the 0.1 ps that the check prints, at every corner.
+
+New read-back checks:
+
+- the top's fast views, written a second time into ``build/handoff_check/LEVEL_rewrite`` by
+  ``make handoff-check``, must equal the handed-over ones byte for byte
+- the register-file report must show ``clk_core`` at the grade's period in both its sessions
+- for a grade, the LEF's outline (``SIZE``, ``ORIGIN``, ``FOREIGN``, ``CLASS``), its pins with
+  direction, use, layers and shapes, its obstructions on the metal and via layers, and the pin
+  order must equal release 1.0's in ``build/handoff/rxeq_tile`` and ``rxeq_top``
+  (``tests/handoff/lef_match.py``). Implant layers are left out of the obstructions, since a
+  swap may bring one in.
+
+Each has a bad copy that must be refused: the top's fast view with ``scan_en``'s two clocks in
+the other order, a register-file report with the other grade's period, and the tile's LEF with
+its first signal pin moved one track (0.048 um) along the edge.
+
+Run on 1.0
+~~~~~~~~~~
+
+``make -o tile-eco -o top-eco handoff`` wrote every view of both levels in 467 s, three sessions
+side by side. The ``-o`` keeps make from running a flow stage in the shared build. ``make -n``
+had shown every stage of both levels up to date. ``make handoff-check`` with the sign-off
+reports then in ``build/signoff/rxeq_tile`` and ``build/signoff/rxeq_top`` (each lists the
+hash of the ``6_final.odb`` that was read) took 461 s::
+
+    PASS  top_port_timing_slow (1 s)
+          rxeq_top slow: 3241 signal pins, 6425 port slacks compared
+          bound rst_core_n: compared without its bound, setup 1218.8 ps from the view, 1218.8 ps
+          from the netlist; the bound itself, which ignores clock latency, is met by 829.2 ps in
+          the netlist
+    PASS  top_liberty_rewritten (0 s)
+          REWRITE: rxeq_top_fast.lib written again, the same to the byte (4038535 bytes)
+          REWRITE: rxeq_top_fast_early.lib written again, the same to the byte (4038529 bytes)
+    PASS  register_file_report_of_another_period refused (0 s)
+    PASS  lef_pin_moved refused (0 s)
+    PASS  liberty_groups_reordered refused (0 s)
+    handoff: 24 passed, 0 failed
+
+The port comparison now counts 6,425 port slacks at the top (6,424 before, ``rst_core_n``
+added). Every other figure of the read-back is that of handoff-4: the largest gap between view
+and netlist is 1.9, 1.8 and 1.3 ps for the tile and 1.6, 0.7 and 0.7 ps for the top at SS, FF
+and TT, and the register file's worst slacks are again +136.1 ps (setup, SS) and +31.3 ps (hold,
+FF).
+
+.. list-table:: ``rst_core_n`` setup slack, in ps
+   :header-rows: 1
+
+   * - corner
+     - view, handoff-4 writer, with the bound
+     - view, without the bound
+     - netlist, without the bound
+     - netlist, the bound
+   * - SS
+     - 1,261.6
+     - 1,218.8
+     - 1,218.8
+     - 829.2
+   * - FF
+     - 1,141.9
+     - 1,104.2
+     - 1,104.2
+     - 865.5
+   * - TT
+     - 1,185.7
+     - 1,146.1
+     - 1,146.1
+     - 852.1
+
+Against handoff-4's files (kept from the release build), the views compare as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - views
+     - against handoff-4
+   * - every tile view but the register-file report, and the top's LEF, pin order, netlist
+       and SDCs
+     - the same to the byte
+   * - tile register-file report
+     - the same figures, with the constraints line and the two period lines (903.3 ps) that the
+       report now carries, and the hand-off netlist and SPEF named as its inputs
+   * - top SPEF
+     - the same but for its ``*DATE`` line. The top's ECO stage had been run again in the shared
+       build before this run, with the same netlist.
+   * - top GDS
+     - 1,536 bytes differ. KLayout's ``LayoutDiff`` finds the two layouts equal.
+   * - top Liberty, all six files
+     - two lines each, the rise and fall setup values of ``rst_core_n`` (at SS -377.08 and
+       -381.02 ps before, -355.19 and -359.14 ps now)
+
+To show the writer repeats, we also wrote all three corners of the top a second time into a
+scratch folder (45 s). All six Liberty files and the LEF were equal to the handed-over ones
+under ``cmp``.
+
+Not checked here: whether the writer before the sort would have changed the order again in
+these runs, since we did not run it. The rest is as listed for handoff-4.
