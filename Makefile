@@ -530,12 +530,12 @@ targets:
 		TILE_SPEF=$(BUILD)/$(TILE_LEVEL)/results/6_final.spef TOP_ODB=$(BUILD)/$(TOP_LEVEL)/results/6_final.odb \
 		bash tests/targets/run.sh
 
-# power of each level by unit, from the last sign-off run of each
+# power of each level of GRADE by unit, from the last sign-off run of each
 .PHONY: power-report
 power-report:
-	python3 flow/scripts/power_by_unit.py --signoff build/signoff/rxeq_tile --title rxeq_tile
+	python3 flow/scripts/power_by_unit.py --signoff build/signoff/$(TILE_LEVEL) --title $(TILE_LEVEL)
 	@echo
-	python3 flow/scripts/power_by_unit.py --signoff build/signoff/rxeq_top --title rxeq_top
+	python3 flow/scripts/power_by_unit.py --signoff build/signoff/$(TOP_LEVEL) --title $(TOP_LEVEL)
 
 # the project's test command, as CI runs it
 .PHONY: ci

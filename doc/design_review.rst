@@ -144,3 +144,71 @@ Part of R3 was not upheld. It counted the ``dac_code`` and ``dec_sym`` output bu
 clock pin. They count from the mean register arrival instead, because the comparator capture
 clock and the FEC decoder are balanced to the same divider output, so our clock insertion does
 not consume them.
+
+113.4375 GBd grade
+------------------
+
+The grade runs ``clk_core`` at 846.2 ps with the RTL, outline and pins of 106.25 GBd (see
+*Speed grades* in :doc:`floorplan`). Findings G1 to G5 come from reading the requirements and
+the released run records against the new period, before the grade was built. At 846.2 ps every released slack falls by 57.1 ps, while ports, the register file,
+clock skew and shift still hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 39 8 24 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - At the top, the largest items on paths into and out of a tile are the tile view's own
+       arcs, which no top-level swap reaches. SLVT delay is 0.81 to 0.85 of LVT at SS, so a
+       class at slack *s* at 106.25 GBd needs about (60.1 - *s*) / 0.17 ps of swappable delay.
+       Deciding the method by cell or wire alone would misjudge such classes.
+     - high
+     - Each failing class gets its deficit against the swappable delay on its worst path,
+       with view arcs, view setup, clock cells and SLVT cells counted as fixed, and a class
+       short of it goes to a rebuild.
+     - run grade-measure-1 (run record *113.4375 GBd grade*, *First measure*): every class of both
+       levels closes by swaps but one top path, ``lms_enable`` into ``u_tile_7``, whose only
+       swappable cell was its scan flop
+   * - G2
+     - The project's own checks fixed 903.3 ps: the register-file report would have handed
+       over +136.1 ps where 846.2 ps gives about +79 ps, flat timing would have passed 57.1 ps
+       loose while both sign-offs failed, and the bridge test never ran at the grade's clock
+       ratio.
+     - high
+     - One period setting (``CORE_PERIOD_PS``) that both SDCs and their bounds read, passed by
+       sign-off's modes, the Makefile and every check. Flat timing fails when its period
+       differs from the sign-off reports' or its slack from the worse level's by more than
+       6 ps, and the bridge test runs at both ratios.
+     - ``make flat-timing``, ``make targets`` and the bridge test at both grades, each with
+       the bad inputs they must refuse (run record *The project's own checks*)
+   * - G3
+     - The swap round stopped at 200 swaps without a message, stepped one flavour a swap and
+       did not count the SLVT share, while the tile's worst class alone needed about 290 swaps
+       and the tile's ECO stage rerouted.
+     - medium
+     - The cap is a setting and a stop is printed, a swap past 28% SLVT is refused, the share
+       is printed with each swap, a swap may take any faster flavour, and the grade's ECO is
+       metal-free at both levels.
+     - the grade's ECO runs in the run record *113.4375 GBd grade* (swaps and SLVT share of each round)
+   * - G4
+     - Stages rerun on the content of whole files, so making the period a parameter reruns
+       release 1.0 and could move its layouts.
+     - medium
+     - The parameterization landed in one commit, and 1.0 was rebuilt once from an empty
+       build folder.
+     - run make-signoff-6 (run record *113.4375 GBd grade*, *Release 1.0 after
+       the speed-grade parameter*)
+   * - G5
+     - Hold after faster cells was judged where a tile's hold cannot be seen. The top's tile
+       views read hold up to 19.5 ps better than flat, and a swapped scan flop arrives 4.4 to
+       5.7 ps earlier at FF against margins of +4.5 ps (tile) and +6.6 ps (flat).
+     - medium
+     - Every swap of the grade keeps 20 ps of hold at both corners on every path through the
+       swapped cell that had it, and no less than before on one that did not. Flat timing
+       judges hold at FF after the rounds.
+     - ``make flat-timing GRADE=113g`` after the grade's ECO (run record *113.4375 GBd grade*)

@@ -339,3 +339,67 @@ each class's worst endpoint only, not on every failing endpoint. The top was tim
 tile views. The script stops on inputs it cannot read: with a SPEF cut after its first net it
 ended with ``Error: swap_budget.tcl, 75 30406 routed drivers without parasitics, first
 acc_req_addr[0]``, and without ``DONT_USE_CELLS`` it stopped before reading anything.
+
+Release 1.0 after the speed-grade parameter
+-------------------------------------------
+
+Run ``make-signoff-6`` rebuilt release 1.0 once after the period became a parameter (commit
+9301e9f, where the SDCs, the flow configuration and the sign-off configurations first read
+``CORE_PERIOD_PS``): a fresh clone of that commit, an empty build folder, ``make signoff
+NUM_CORES=8``. Every stage of both levels ran again, since their inputs' content had changed.
+From synthesis of the tile to the top's final layout took 2 hours 16 minutes.
+
+The final netlist (``6_final.v``) and DEF (``6_final.def``) of the tile, of the top and of the
+top's ECO stage were compared with ``cmp`` against those of the release build folder: all six
+equal byte for byte. The tile's sign-off then gave SIGNOFF PASS (27 passed). The top's sign-off
+was still running when the machine was shut down, so this run has no top sign-off; the figures
+of both levels at the current commit come from the clean run of both grades below.
+
+The grade's ECO stage
+---------------------
+
+``make tile-eco-113g`` runs sign-off's slack check on 1.0's final tile at 846.2 ps, then
+``eco.tcl``'s metal-free round on that layout: each failing endpoint in turn gets the swap on its
+worst path that gains most, among every faster flavour of each data cell on the path, until the
+endpoint has 5 ps of setup or no swap gains. Swaps are refused past 28% SLVT and where a path
+through the swapped cell would lose hold below its guard. The first rounds, each from 1.0's
+tile-route-5 layout (setup -49.6 ps, 264 endpoints, TNS -6,039 ps at 846.2 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - settings
+     - swaps
+     - setup after (round's own session)
+     - SLVT share
+     - what it showed
+   * - tile-eco-113g-1
+     - gain judged at the endpoint; 20 ps hold guard on every path
+     - 680
+     - -37.74 ps, 15 endpoints
+     - 8.55%
+     - several paths into one S6 product register arrive within 0.01 ps of each other, so a
+       swap on one of them gains nothing at the endpoint and the round gave those endpoints up
+   * - tile-eco-113g-2
+     - gain judged on the path through the swapped cell (``ECO_SWAP_GAIN=path``)
+     - 1,156 (1,026 RVT to SLVT, 126 LVT to SLVT, 2 RVT to LVT), 1,963 s
+     - -5.31 ps, 1 endpoint (``u_ffe/output_sum[4].first_rows[72]``); hold 4.51 ps at FF,
+       7.01 ps at SS, as before
+     - 10.80%
+     - the last path had every data cell in SLVT but its launching scan flop, which the
+       don't-use list barred
+   * - tile-eco-113g-3
+     - as -2, and scan flops already in the design may take a faster flavour
+       (``ECO_SWAP_BARRED=1``)
+     - 45 flop swaps more; stopped before its end
+     - -5.36 ps at the same endpoint
+     - 
+     - the launching ``coefficient[26]`` flop to SLVT was refused: it took an inner scan path
+       from 23.3 to 17.4 ps of hold at FF, under the single 20 ps guard
+   * - tile-eco-113g-4
+     - as -3, the guard split: 20 ps on paths with a tile pin at one end, 10 ps inside
+     - 
+     - 
+     - 
+     - no result: the machine was shut down during the round
