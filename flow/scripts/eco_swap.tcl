@@ -161,22 +161,29 @@ proc eco_swap::record {inst from to reason} {
 # The worst hold slack at each corner of the paths through an instance's
 # outputs, as {corner {boundary ps inside ps}}. Boundary paths have a tile
 # at one end: they start at an input or end at an output of the tile, or
-# start or end in a tile at the top.
-proc eco_swap::hold_through {inst} {
+# start or end in a tile at the top. With sides 0 only the worst path of
+# either kind is timed and stands for both, {corner {ps ps}}: a search
+# from the ports takes several times as long as one without.
+proc eco_swap::hold_through {inst {sides 1}} {
     set pins [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"]
-    set tiles [get_cells -quiet -filter "is_macro"]
-    if {[llength $tiles]} {
-        set sides [list [list -from $tiles] [list -to $tiles]]
+    if {$sides} {
+        set tiles [get_cells -quiet -filter "is_macro"]
+        if {[llength $tiles]} {
+            set sides [list [list -from $tiles] [list -to $tiles]]
+        } else {
+            set sides [list [list -from [all_inputs]] [list -to [all_outputs]]]
+        }
     } else {
-        set sides [list [list -from [all_inputs]] [list -to [all_outputs]]]
+        set sides {}
     }
     set through {}
     foreach corner {slow fast} {
-        set boundary 1e30
+        set any [worst_hold $pins $corner {}]
+        set boundary [expr {[llength $sides] ? 1e30 : $any}]
         foreach side $sides {
             set boundary [expr {min($boundary, [worst_hold $pins $corner $side])}]
         }
-        dict set through $corner [list $boundary [worst_hold $pins $corner {}]]
+        dict set through $corner [list $boundary $any]
     }
     return $through
 }
@@ -200,16 +207,42 @@ proc eco_swap::worst_hold {pins corner side} {
 # 19.5 ps more hold at a tile boundary than flat timing does, and inside a
 # tile flat timing reads 4 to 6 ps less than the tile's own session, so the
 # guards stand in for the flat check on every swap.
+proc eco_swap::hold_guards {} {
+    return [list [setting ECO_HOLD_GUARD ""] [setting ECO_HOLD_GUARD_INSIDE [setting ECO_HOLD_GUARD ""]]]
+}
+
 proc eco_swap::hold_guard_allows {before after} {
-    set guards [list [setting ECO_HOLD_GUARD ""] [setting ECO_HOLD_GUARD_INSIDE [setting ECO_HOLD_GUARD ""]]]
     dict for {corner slacks} $after {
-        foreach slack $slacks was [dict get $before $corner] guard $guards {
+        foreach slack $slacks was [dict get $before $corner] guard [hold_guards] {
             if {$slack < min($was, $guard) - 0.01} {
                 return 0
             }
         }
     }
     return 1
+}
+
+# The guard's verdict on a swap of inst from old to cell, with cell in
+# place on entry and on return. Every path through the cell at the larger
+# guard or above passes both guards whatever it was before, so the search
+# by kind of path, before and after the swap, runs only when the worst path
+# through the cell is under it. The verdict is the same as with every
+# search made.
+proc eco_swap::hold_guard_check {inst old cell} {
+    set high [tcl::mathfunc::max {*}[hold_guards]]
+    set clear 1
+    dict for {corner slacks} [hold_through $inst 0] {
+        if {[lindex $slacks 1] < $high - 0.01} {
+            set clear 0
+        }
+    }
+    if {$clear} {
+        return 1
+    }
+    apply $inst $old
+    set before [hold_through $inst]
+    apply $inst $cell
+    return [hold_guard_allows $before [hold_through $inst]]
 }
 
 proc eco_swap::worst {corner side} {
@@ -346,11 +379,8 @@ proc eco_swap::repair_setup {margin hold_margin} {
             lassign $candidate gain inst cell
             set old [[$inst getMaster] getName]
             set guarded [expr {[setting ECO_HOLD_GUARD ""] ne ""}]
-            if {$guarded} {
-                set hold_before [hold_through $inst]
-            }
             apply $inst $cell
-            if {[within $limits] && (!$guarded || [hold_guard_allows $hold_before [hold_through $inst]])} {
+            if {[within $limits] && (!$guarded || [hold_guard_check $inst $old $cell])} {
                 record $inst $old $cell [format "setup at %s, %.2f ps -> %.2f ps" $name $before [endpoint_slack $pin]]
                 incr count
                 set kept 1
