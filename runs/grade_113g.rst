@@ -403,3 +403,21 @@ tile-route-5 layout (setup -49.6 ps, 264 endpoints, TNS -6,039 ps at 846.2 ps):
      - 
      - 
      - no result: the machine was shut down during the round
+   * - tile-eco-113g-5
+     - as -4 (commit 9262277), in the clean run of both grades
+     - 117 in 25 minutes, stopped
+     - 
+     - 7.55%
+     - the split guard searched hold paths from the ports and to them for every candidate, at
+       4 to 5 swaps a minute (two trial rounds of 40 swaps, with and without
+       ``ECO_SWAP_BARRED``, gave the same rate; a round without any guard 27 a minute). The
+       guard now runs those searches only where the worst hold path through the cell falls
+       under 20 ps, which gives the same verdict (commit 427915a: 17 swaps a minute, the first
+       19 swaps the same and in the same order)
+   * - tile-eco-113g-6
+     - as -4, with the guard of 427915a, 8 threads; the layout under the grade's sign-off
+     - 872 (743 RVT to SLVT, 129 LVT to SLVT; 86 of them scan flops), 43 minutes
+     - +5.14 ps, no endpoint under 0; hold 4.51 ps at FF and 7.01 ps at SS, as before the
+       round
+     - 9.87%
+     - every failing tile class closes by swaps with no wire changed

@@ -11,6 +11,18 @@ rxeq_tile,setup_slack_ns,0.007532
 rxeq_tile,synth_cells,26726
 rxeq_tile,timed_endpoints,10023
 rxeq_tile,wire_length_um,139406
+rxeq_tile_113g,cell_area_um2,3755.52
+rxeq_tile_113g,core_area_um2,6402.25
+rxeq_tile_113g,die_area_um2,6586.72
+rxeq_tile_113g,excepted_endpoints,0
+rxeq_tile_113g,exceptions,1
+rxeq_tile_113g,hold_slack_ns,0.004037
+rxeq_tile_113g,period_ns,0.8462
+rxeq_tile_113g,power_mw,8.15165
+rxeq_tile_113g,setup_slack_ns,0.005137
+rxeq_tile_113g,synth_cells,26726
+rxeq_tile_113g,timed_endpoints,10023
+rxeq_tile_113g,wire_length_um,139406
 rxeq_top,bench_capture_to_decision_cycles,11
 rxeq_top,bench_symbols_per_cycle,96
 rxeq_top,cell_area_um2,3247.53

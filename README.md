@@ -116,9 +116,16 @@ rules in Verilator, LMS turns past 65,535 visits included) and the four-state ru
 lock,design,bench,mutants,coverage` on both levels, takes the tile through global placement with
 the flow's own checks (unconstrained endpoints, constraints that match nothing, unconnected
 supplies, floorplan and scan targets), and runs `signoff run --early` on the tile's placed
-database and on the top's netlist, synthesized against views of the placed tile.
+database and on the top's netlist, synthesized against views of the placed tile. For the
+113.4375 GBd grade it adds `signoff run --only lock,design` of `rxeq_tile_113g` and
+`rxeq_top_113g` and `--early` of both grade configurations on the same placed tile and
+synthesized top, and it runs the bridge test at both clock ratios (`clk_core` at 903.3 and
+846.2 ps against `hclk` at 2.5 ns). The grades share the RTL and the benches, so the bench,
+mutant and coverage runs of `rxeq_tile` and `rxeq_top` (in CI, and in each whole sign-off)
+serve both grades; the grade's own sign-offs run the same benches on the grade's final netlists
+(`gatesim`) at its period.
 
-`make signoff` builds both levels from a clean checkout to GDS (2 hours 12 minutes at 8 threads
+`make signoff` (grade 106.25 GBd, levels `rxeq_tile` and `rxeq_top`) builds both levels from a clean checkout to GDS (2 hours 12 minutes at 8 threads
 in make-signoff-4, then about 50 minutes of sign-off and 13 of checks), runs `signoff run` on
 the tile and then the top, and then the project's own checks: `make scan-shift` (every scan
 chain of both final netlists shifted in Icarus), `make flat-timing` and `make flat-clocks` (the
@@ -139,6 +146,17 @@ of a buffer or inverter where only fill cells sit in the added sites and every w
 stays on its pin; `make eco-resize-trial` tries that move on the routed tile and runs sign-off's
 DRC and LVS on the result. `python3 model/gen_cases.py` writes the bench vectors in
 `tests/cases/`.
+
+`make signoff GRADE=113g` does the same for the 113.4375 GBd grade (levels `rxeq_tile_113g` and
+`rxeq_top_113g`, `clk_core` at 846.2 ps): it builds the 106.25 GBd levels first where they are
+missing or out of date, makes each grade level as a metal-free ECO of the same 106.25 GBd level's
+final layout (`make tile-eco-113g`, `make tile-abstract-113g`, `make top-eco-113g`; see *Speed
+grades* in the floorplan chapter), signs off the grade's tile and top and runs the same checks
+on the grade's layouts, with their results under `build/signoff/LEVEL`, `build/flat_timing/`,
+`build/targets/` and `build/scan_shift/` by the grade's top level. `make signoff-all` runs both
+grades in turn, and `make handoff GRADE=113g`, `make handoff-check GRADE=113g` and `make
+power-report GRADE=113g` work on the grade's levels. Every SDC and check takes the period from
+`CORE_PERIOD_PS`, which the Makefile sets from the grade and sign-off sets in each mode.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and
 Yosys (with its built-in slang front end), OpenSTA, KLayout, Verilator 5, Icarus Verilog,
