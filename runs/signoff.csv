@@ -38,3 +38,18 @@ rxeq_top,setup_slack_ns,0.008622
 rxeq_top,synth_cells,16873
 rxeq_top,timed_endpoints,24793
 rxeq_top,wire_length_um,507471
+rxeq_top_113g,bench_capture_to_decision_cycles,11
+rxeq_top_113g,bench_symbols_per_cycle,96
+rxeq_top_113g,cell_area_um2,3247.53
+rxeq_top_113g,core_area_um2,140878
+rxeq_top_113g,die_area_um2,143477
+rxeq_top_113g,excepted_endpoints,134
+rxeq_top_113g,exceptions,7
+rxeq_top_113g,hold_slack_ns,0.004933
+rxeq_top_113g,max_delays_ns,0.8462
+rxeq_top_113g,period_ns,0.8462
+rxeq_top_113g,power_mw,143.51
+rxeq_top_113g,setup_slack_ns,0.005499
+rxeq_top_113g,synth_cells,16873
+rxeq_top_113g,timed_endpoints,24793
+rxeq_top_113g,wire_length_um,507471
