@@ -194,7 +194,9 @@ clock skew and shift still hold.
      - The cap is a setting and a stop is printed, a swap past 28% SLVT is refused, the share
        is printed with each swap, a swap may take any faster flavour, and the grade's ECO is
        metal-free at both levels.
-     - the grade's ECO runs in the run record *113.4375 GBd grade* (swaps and SLVT share of each round)
+     - the grade's ECO runs in the run record *113.4375 GBd grade* (swaps and SLVT share of each
+       round): tile 872 swaps, SLVT 9.87%; top 25, 0.56%; no wire changed, sign-off's
+       ``frozen`` check passes on every metal and via layer
    * - G4
      - Stages rerun on the content of whole files, so making the period a parameter reruns
        release 1.0 and could move its layouts.
@@ -202,13 +204,16 @@ clock skew and shift still hold.
      - The parameterization landed in one commit, and 1.0 was rebuilt once from an empty
        build folder.
      - run make-signoff-6 (run record *113.4375 GBd grade*, *Release 1.0 after
-       the speed-grade parameter*)
+       the speed-grade parameter*): final netlist and DEF of tile, top and top ECO equal byte
+       for byte to the release build's; make-signoff-7 signed 1.0 off again from an empty
+       build folder with the release's figures
    * - G5
      - Hold after faster cells was judged where a tile's hold cannot be seen. The top's tile
        views read hold up to 19.5 ps better than flat, and a swapped scan flop arrives 4.4 to
        5.7 ps earlier at FF against margins of +4.5 ps (tile) and +6.6 ps (flat).
      - medium
      - Every swap of the grade keeps 20 ps of hold at both corners on every path through the
-       swapped cell that had it, and no less than before on one that did not. Flat timing
-       judges hold at FF after the rounds.
-     - ``make flat-timing GRADE=113g`` after the grade's ECO (run record *113.4375 GBd grade*)
+       swapped cell with a tile at one end, and 10 ps on the others, where the path had it, and
+       no less than before where it did not. Flat timing judges hold at FF after the rounds.
+     - ``make flat-timing GRADE=113g`` in make-signoff-7: FLAT TIMING PASS, hold at FF +6.6 ps flat against +4.0 ps (tile) and +4.9 ps (top), setup +5.1 ps (run record *113.4375 GBd
+       grade*)

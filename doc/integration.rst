@@ -652,3 +652,87 @@ The read-back does not check the following:
 
 Neither level's views have an input-to-output arc. The writer would keep the late delay of such
 an arc in the early view.
+
+Speed grades
+------------
+
+The block comes in two grades with the same RTL, outline, pins, pin order and metal: 106.25 GBd
+(``clk_core`` at 903.3 ps, views of ``rxeq_tile`` and ``rxeq_top``) and 113.4375 GBd
+(846.2 ps, views of ``rxeq_tile_113g`` and ``rxeq_top_113g``, written under the same cell
+names). The 113.4375 GBd layouts differ from the 106.25 GBd ones only in the threshold-voltage
+flavour of 872 cells in each tile and 25 in the top, so either grade drops into the same place;
+the hand-off read-back holds the grade's LEF and pin order to 106.25 GBd's. What changes for the
+chip:
+
+.. figures from runs signoff-tile-113g-2, signoff-top-113g-2 and handoff-6 (113.4375 GBd)
+   against signoff-tile-11, signoff-top-13 and handoff-6 (106.25 GBd), all of make-signoff-7
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - item
+     - 106.25 GBd
+     - 113.4375 GBd
+     - note
+   * - ``clk_core`` period
+     - 903.3 ps
+     - 846.2 ps
+     - ``hclk`` stays at 2.5 ns; the crossing bound is one core period in each grade
+   * - mean ``clk_core`` insertion of the top, SS / TT / FF
+     - 426.9 / 330.5 / 275.7 ps
+     - 426.9 / 330.5 / 275.7 ps
+     - no clock cell was swapped; the tile's own mean rises by 0.01 ps (159.8 ps at SS), from
+       the pin capacitance of its faster scan flops
+   * - port budgets
+     - as in *Port timing*
+     - the same in ps, so the block keeps 57.1 ps less of each ``clk_core`` period
+     - ``cmp_therm`` 360 ps, ``dac_code`` 400 ps, decision bus 450 ps, scan 20% of the period
+   * - power at TT, sustained workload
+     - 133.8 mW: tiles 16 x 7.59 mW, top cells 12.3 mW; workload 11,743 ns
+     - 143.5 mW: tiles 16 x 8.15 mW, top cells 13.1 mW; workload 11,001 ns
+     - the same cycles at 6.7% more clock: energy of the workload 1,571 and 1,579 nJ; tile leakage 0.056 to 0.071 mW from the SLVT cells
+   * - static IR drop, tile from its M5 pins / top
+     - 0.18% / 0.74%
+     - 0.20% (1.38 mV) / 0.79% (5.51 mV, ``VSS``)
+     - within the 1% and 2% shares
+   * - SLVT share, tile / top / whole
+     - 7.0% / 0.5% / 6.7%
+     - 9.87% / 0.56% / 9.41%
+     - limit 28%
+
+.. figures from run handoff-6
+
+Worst top-level port slack in mode ``func``, from the hand-off read-back of each grade's top
+netlist and SPEF (ps; the view's figure, which agrees with the netlist's within 1.6 ps). At SS
+setup falls by the 57.1 ps of the period, and hold does not change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - group
+     - 106.25 GBd, SS
+     - 113.4375 GBd, SS
+     - 106.25 GBd, FF
+     - 113.4375 GBd, FF
+   * - input setup (worst ``cmp_therm``)
+     - 146.6
+     - 89.5
+     - 316.9
+     - 271.3
+   * - input hold
+     - 51.2
+     - 51.2
+     - 20.2
+     - 20.2
+   * - output setup (worst ``dac_code``)
+     - 155.1
+     - 98.0
+     - 321.0
+     - 263.9
+   * - output hold
+     - 69.9
+     - 69.9
+     - 35.4
+     - 35.4

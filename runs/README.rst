@@ -483,6 +483,207 @@ standard-cell area, tiles excluded at the top.
      - 0
      - 0 deck
      - 3,755.5, 3,247.5
+   * - handoff-5
+     - both
+     - release 1.0's layouts (make-signoff-4's build), the hand-off of 20f97fd
+     - ``make handoff`` and ``make handoff-check``: 24 read-back checks passed; views as in handoff-4 but ``rst_core_n``'s setup values (21.9 ps less slack at SS); the top's three corners written twice and equal
+     -
+     -
+     -
+     -
+     -
+     -
+   * - grade-measure-1
+     - both, 846.2 ps
+     - release 1.0's final layouts, ``signoff run --only slack`` of the grade's configurations with ``-D level`` of 1.0
+     - slack at 846.2 ps by class (*113.4375 GBd grade*, *First measure*)
+     - -49.6, -48.5
+     - -6,039, -602
+     - +4.5, +4.9
+     -
+     -
+     -
+   * - make-signoff-6
+     - both
+     - ``make signoff`` from a fresh clone of 9301e9f (the period parameter) into an empty build folder, 8 threads
+     - 2 hours 16 minutes to the top's final layout; final netlist and DEF of tile, top and the top's ECO equal byte for byte to the release build's; tile SIGNOFF PASS (27 passed); the top's sign-off cut off by a machine shutdown
+     - +7.5 (tile)
+     - 0
+     - +4.5 (tile)
+     - 0
+     - 0 deck
+     -
+   * - tile-eco-113g-1
+     - tile, 846.2 ps
+     - 1.0's tile, grade ECO round, gain judged at the endpoint, 20 ps hold guard
+     - 680 swaps, SLVT 8.55%; several paths into one S6 register arrive within 0.01 ps, so the endpoint gained nothing
+     - -37.7 (round)
+     -
+     -
+     -
+     -
+     -
+   * - tile-eco-113g-2
+     - tile, 846.2 ps
+     - as -1, gain judged on the path through the swapped cell
+     - 1,156 swaps in 1,963 s, SLVT 10.80%; last endpoint's path all SLVT but its launching scan flop
+     - -5.31 (round)
+     -
+     - +4.51 (round)
+     -
+     -
+     -
+   * - tile-eco-113g-3
+     - tile, 846.2 ps
+     - as -2, scan flops may change flavour (``ECO_SWAP_BARRED``)
+     - stopped; the launching flop's swap refused by the single 20 ps guard (inner scan path 23.3 to 17.4 ps at FF)
+     - -5.36 (round)
+     -
+     -
+     -
+     -
+     -
+   * - tile-eco-113g-4
+     - tile, 846.2 ps
+     - as -3, guard split 20 ps boundary and 10 ps inside (16da005)
+     - no result: the machine was shut down during the round
+     -
+     -
+     -
+     -
+     -
+     -
+   * - tile-eco-113g-5
+     - tile, 846.2 ps
+     - as -4 at 9262277, in make-signoff-7
+     - stopped at 117 swaps after 25 minutes: the split guard's searches from the ports took 4 to 5 swaps a minute (trial rounds of 40 swaps with and without ``ECO_SWAP_BARRED``, and 27 a minute with no guard)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - tile-eco-113g-6
+     - tile, 846.2 ps
+     - as -4 with the guard of 427915a (same verdicts, searches by kind only under 20 ps), in make-signoff-7
+     - 872 swaps (743 RVT and 129 LVT to SLVT, 86 of them scan flops) in 43 minutes, SLVT 6.98% to 9.87%, no wire changed
+     - +5.14 (round), +5.1 (sign-off)
+     - 0
+     - +4.51 (round), +4.0 (sign-off)
+     - 0
+     - 0 deck
+     - 3,755.5
+   * - top-eco-113g-1
+     - top, 846.2 ps
+     - 1.0's final top at 427915a, the grade tile's views of tile-eco-113g-6, in make-signoff-7
+     - 25 swaps (10 logic cells on core registers, access net and DAC bank, two sequencer scan flops, 13 hold buffers on the bridge's ``core_req_*`` inputs), SLVT 0.46% to 0.56%, no wire changed; 42 endpoints missed before, -596.7 ps in all
+     - +5.50 (round)
+     - 0
+     - +4.93 (round)
+     - 0
+     -
+     -
+   * - make-signoff-7
+     - both grades
+     - fresh clone of 9262277 into an empty build folder, 8 threads; continued at 427915a, 4b491e0 and 28fd202 as told in *113.4375 GBd grade*
+     - 1.0 rebuilt to GDS and ECO, its ``make signoff`` SIGNOFF PASS on both levels with the release's figures and every check passing; the grade's ECOs (tile-eco-113g-6, top-eco-113g-1), records, and ``make signoff GRADE=113g``
+     - +7.5, +8.6 (1.0); +5.1, +5.5 (grade)
+     - 0
+     - +4.5, +4.9 (1.0); +4.0, +4.9 (grade)
+     - 0
+     - 0 deck
+     - 3,755.5, 3,247.5
+   * - signoff-tile-11, signoff-top-13
+     - 1.0
+     - make-signoff-7's ``make signoff``
+     - SIGNOFF PASS (27, 30 passed), figures within the record
+     - +7.5, +8.6
+     - 0
+     - +4.5, +4.9
+     - 0
+     - 0 deck
+     -
+   * - signoff-tile-113g-1
+     - tile, 846.2 ps
+     - tile-eco-113g-6
+     - whole sign-off before the grade's record existed: every check passed but ``record``
+     - +5.1
+     - 0
+     - +4.0
+     - 0
+     - 0 deck
+     -
+   * - signoff-tile-113g-2
+     - tile, 846.2 ps
+     - tile-eco-113g-6, ``--record``
+     - SIGNOFF PASS, 27 passed; figures written to ``signoff.csv``
+     - +5.1
+     - 0
+     - +4.0
+     - 0
+     - 0 deck
+     - 3,755.5
+   * - signoff-top-113g-1
+     - top, 846.2 ps
+     - top-eco-113g-1, ``--record``
+     - stopped: power and IR found no tile report where the top's ``[[macro]]`` reads it
+     - +5.5
+     - 0
+     - +4.9
+     -
+     -
+     -
+   * - signoff-tile-113g-3
+     - tile, 846.2 ps
+     - tile-eco-113g-6
+     - SIGNOFF PASS, 28 passed (``record`` compared)
+     - +5.1
+     - 0
+     - +4.0
+     - 0
+     - 0 deck
+     - 3,755.5
+   * - signoff-top-113g-2
+     - top, 846.2 ps
+     - top-eco-113g-1, ``--record``
+     - SIGNOFF PASS, 30 passed; 143.5 mW, IR 0.79%
+     - +5.5
+     - 0
+     - +4.9
+     - 0
+     - 0 deck
+     - 3,247.5
+   * - handoff-6
+     - both grades
+     - make-signoff-7's layouts
+     - ``make handoff`` and ``make handoff-check`` of each grade against its sign-off reports: 24 passed (1.0), 26 passed (grade, LEF and pin order equal to 1.0's), 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-tile-113g-4, signoff-top-113g-3
+     - grade
+     - the last ``make signoff GRADE=113g`` of make-signoff-7, at 28fd202, every stage up to date
+     - SIGNOFF PASS (28, 31 passed, ``record`` compared); scan shift, flat timing (+5.1 ps at SS,
+       +6.6 ps at FF), flat clocks (486.9 ps, 68.9 ps), targets (16 passed) and four-state pass
+     - +5.1, +5.5
+     - 0
+     - +4.0, +4.9
+     - 0
+     - 0 deck
+     - 3,755.5, 3,247.5
+   * - release-check-3
+     - grade
+     - ``signoff run --release`` on tile-eco-113g-6 and top-eco-113g-1
+     - SIGNOFF PASS on both, nothing open (28 and 31 passed)
+     - +5.1, +5.5
+     - 0
+     - +4.0, +4.9
+     - 0
+     - 0 deck
+     -
 
 The records: :doc:`placement` (the placement runs of both levels), :doc:`sizing` (the choice
 of ``NUM_TAPS``), :doc:`checks` (the project's own checks, each seen to fail once) and

@@ -421,3 +421,132 @@ tile-route-5 layout (setup -49.6 ps, 264 endpoints, TNS -6,039 ps at 846.2 ps):
        round
      - 9.87%
      - every failing tile class closes by swaps with no wire changed
+
+The top's round
+~~~~~~~~~~~~~~~
+
+``make top-eco-113g`` strips the kit's cells from the grade tile's GDS for the merge, runs
+sign-off's slack check on 1.0's final top at 846.2 ps with the grade tile's views (written by
+``make tile-abstract-113g`` from tile-eco-113g-6), and then the same round as the tile's on that
+layout. On the grade tile's views the top misses on 42 of 9,062 endpoints, worst -48.48 ps and
+-596.7 ps in all, one endpoint fewer than on 1.0's views (grade-measure-1): the path from
+``lms_enable`` into ``u_tile_7`` no longer misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - swaps
+     - setup after (round's own session)
+     - hold after
+     - SLVT share
+   * - top-eco-113g-1 (commit 427915a, 8 threads, 2 minutes for the round)
+     - 25: seven ``AND3x1``, one ``AND2x2``, one ``NAND2x1`` and one ``INVx4`` from RVT to SLVT
+       on the core registers, the access net and the DAC bank; the sequencer's
+       ``visit_offset[1]`` and ``[2]`` scan flops from LVT to SLVT for the threshold engine's
+       ``write_code``; 13 hold buffers (``HB4xp67``) from RVT to SLVT on the bridge's
+       ``core_req_*`` registers
+     - +5.50 ps, no endpoint under 0
+     - 4.93 ps at FF and 17.96 ps at SS, as before the round
+     - 0.56% (0.46% before)
+
+The 13 hold buffers sit on the AHB-side paths into the bridge's ``core_req_*`` registers (for
+``core_req_wdata[5]``: ``hold_wdata[5]``, ``hold15159``, an ``AND3x1``, ``hold15160``, an
+``AOI21x1`` and ``hold15161``, which drives the pin). At 846.2 ps those registers miss, or come
+within the round's 5 ps aim, on another path, from ``u_reset_pipe.core_reset_top`` (sign-off's
+slack run before the round: -2.6 ps into ``core_req_wdata[5]``, +0.5 ps into
+``core_req_write``), and the buffer that drives each pin lies on that path too. The round judged
+these swaps, and logged the endpoint's slack, by the first path that OpenSTA returns for the pin
+(one per path group): the AHB-side path under the crossing bound, 357 to 412 ps. So the log does
+not show the reset path's gain, and a swap that sped only the AHB-side path would have been
+kept as well. The round's stop, its kept-swap limits and sign-off judge the worst path of every
+group, and the round ended at +5.50 ps. Taking the worst of the returned paths would change the
+choices of release 1.0's top round, so the round keeps it, and it is listed as a weakness.
+
+Both grades from an empty build folder (make-signoff-7)
+-------------------------------------------------------
+
+A fresh clone of 9262277 and an empty build folder, 8 threads a run, at the start of a session.
+``make signoff GRADE=113g`` built 1.0's tile to its ECO stage in 38 minutes. It was then stopped,
+and its work went on as ``make tile-abstract-113g`` (the grade tile) and ``make top-eco`` (1.0's
+top) side by side, since the grade tile's round and 1.0's top do not depend on each other. The
+grade tile's round ran too slowly (tile-eco-113g-5, above) and ran again after 427915a was
+pulled into the clone (tile-eco-113g-6); 1.0's top ECO stage, which reads the swap script, ran
+with 427915a's as well. Then:
+
+- ``make signoff`` (1.0) at 4b491e0: every stage up to date, SIGNOFF PASS on both levels
+  (signoff-tile-11, 27 passed, setup +7.5 ps and hold +4.5 ps, 7.59 mW; signoff-top-13, 30
+  passed, +8.6 and +4.9 ps, 133.76 mW, IR 0.74%), FLAT TIMING PASS (+7.5 ps at SS, +6.6 ps at
+  FF), CLOCK SKEW PASS (insertion at most 486.9 ps, skew 68.9 ps at SS), scan shift, targets and
+  four-state pass: release 1.0's figures.
+- ``make top-eco-113g`` (top-eco-113g-1), and the grade's sign-off records:
+  ``signoff run --record`` of ``rxeq_tile_113g`` (signoff-tile-113g-2: SIGNOFF PASS, 27 passed)
+  and of ``rxeq_top_113g`` (signoff-top-113g-2: SIGNOFF PASS, 30 passed), committed as 4b491e0
+  and 28fd202. Between them, signoff-tile-113g-3 (SIGNOFF PASS, 28 passed, ``record`` now
+  compared) wrote the tile's report where the top's power and IR checks read it. Two earlier runs of the grade are not counted: signoff-tile-113g-1, a look at the
+  tile before its record existed (every check passed but ``record``), and signoff-top-113g-1,
+  whose power and IR checks found no tile report in ``build/signoff/rxeq_tile_113g``, since the
+  tile's record run had written elsewhere (stopped).
+- ``make scan-shift``, ``make targets`` and ``make four-state`` with ``GRADE=113g``: 4 passed,
+  16 passed (SLVT 9.87% tile, 0.56% top, 9.41% whole; register file +79.0 ps at SS and +31.3 ps
+  at FF at 846.2 ps; utilization 58.66%; channels 7.992 um), FOUR-STATE PASS.
+- ``make handoff`` and ``make handoff-check`` of both grades (handoff-6), ``signoff run
+  --release`` of both grade levels (release-check-3), and the last ``make signoff GRADE=113g``
+  at 28fd202, below.
+
+Final netlists and DEF of this build (first 16 hex digits of SHA-256), for later comparison:
+``rxeq_tile`` 6_final.v e16682eb37960dd8, 6_final.def 64717180d7a8ccd5; ``rxeq_top`` 6_final.v
+b8bb759ba4d6a312, 6_final.def 7e87dcf21e33eae0; ``rxeq_tile_113g`` 6_final.v ee760bdba8fc00a5;
+``rxeq_top_113g`` 6_final.v bbb590cd1ecdd92b. The grade levels' results hold no DEF.
+
+Sign-off of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rxeq_tile_113g``
+     - ``rxeq_top_113g``
+     - 1.0 (signoff-tile-11, signoff-top-13)
+   * - setup at SS
+     - +5.1 ps (``u_lms/coefficient[43]`` into an S6 product)
+     - +5.5 ps
+     - +7.5 ps, +8.6 ps
+   * - hold at FF
+     - +4.0 ps (``scan_in[1]`` into an S6 product's scan input)
+     - +4.9 ps (bridge ``response_rdata[17]`` into the reset synchroniser's scan input)
+     - +4.5 ps, +4.9 ps
+   * - power at TT, sustained workload
+     - 8.15 mW (internal 5.08, switching 3.00, leakage 0.071, clock 1.55), 4,728 ns
+     - 143.51 mW, of which 130.43 mW in the 16 tiles
+     - 7.59 mW, 133.76 mW
+   * - static IR drop
+     - 0.20% (1.38 mV)
+     - 0.79% (5.51 mV)
+     - 0.18%, 0.74%
+   * - cells changed
+     - 872 resized, 0 moved, added or removed, 0 nets rerouted
+     - 25 resized, the same
+     -
+   * - clock slew at TT, insertion at SS, skew
+     - 37.5 ps, 198.0 ps, 19.2 ps
+     - 28.2 ps, 471.8 ps, 66.4 ps
+     - the same
+
+The last run
+~~~~~~~~~~~~
+
+``make signoff GRADE=113g`` at 28fd202 on that build: every stage up to date (the grade tile's
+views written again), then signoff-tile-113g-4 (SIGNOFF PASS, 28 passed) and signoff-top-113g-3
+(SIGNOFF PASS, 31 passed, both with ``record`` compared), scan shift (4 passed), flat timing,
+flat clocks, targets (16 passed) and four-state (FOUR-STATE PASS). Flat timing at 846.2 ps::
+
+    figure            flat      tile       top      diff
+    setup SS           5.1       5.1       5.5       0.0
+    hold FF            6.6       4.0       4.9       2.6
+    FLAT TIMING PASS: every slack at least 0 ps, clk_core at 846.2 ps as in both sign-offs, setup and hold within 6 ps of the worse level
+
+Flat clocks: insertion at most 486.9 ps at SS and 315.5 ps at FF, skew 68.9 and 45.2 ps over
+34,437 registers, as at 106.25 GBd (no clock cell was swapped). ``signoff run --release`` on
+both grade levels (release-check-3): SIGNOFF PASS, tile 28 and top 31 passed, nothing open.

@@ -139,3 +139,158 @@ clock tree from 4.639 to 4.645 mW and the timing repair buffers from 6,676 to 6,
 the same 3.712 mW. We have not traced these differences. The total is 133.76 mW in both.
 
 Not covered: glitch power (the simulation has no cell delays) and power at SS and FF.
+
+113.4375 GBd grade
+------------------
+
+Sign-off's power check on the grade's final netlists, the same workload and corner, with
+``clk_core`` at 846.2 ps: the tile's run takes 4,728 ns for the 5,587 cycles that took 5,047 ns
+at 903.3 ps, and the top's 11,001 ns for 11,743 ns. Written by ``make power-report GRADE=113g``
+from signoff-tile-113g-4 and signoff-top-113g-3 (make-signoff-7); 1.0's figures from
+signoff-tile-11 and signoff-top-13 of the same build, equal to the tables above.
+
+.. list-table:: Levels at TT
+   :header-rows: 1
+
+   * - level
+     - 106.25 GBd
+     - 113.4375 GBd
+     - ratio
+   * - ``rxeq_tile``
+     - 7.59 mW (leakage 0.056)
+     - 8.15 mW (internal 5.08, switching 3.00, leakage 0.071, clock 1.55)
+     - 1.074
+   * - ``rxeq_top``
+     - 133.76 mW (tiles 121.50, top cells 12.26)
+     - 143.51 mW (tiles 130.43, top cells 13.08)
+     - 1.073
+
+The period ratio is 1.0675; the rest is the swapped cells' leakage (tile 0.056 to 0.071 mW) and
+their larger pin capacitance. The workload's energy is 1,571 nJ at 106.25 GBd and 1,579 nJ at
+113.4375 GBd.
+
+.. list-table:: ``rxeq_tile_113g`` by unit, against ``rxeq_tile``
+   :header-rows: 1
+
+   * - group
+     - cells
+     - mW (1.0)
+     - mW (grade)
+     - share
+   * - ``u_ffe``
+     - 20,324
+     - 3.343
+     - 3.593
+     - 44.1%
+   * - clock tree
+     - 164
+     - 1.439
+     - 1.537
+     - 18.9%
+   * - ``u_capture``
+     - 1,029
+     - 0.629
+     - 0.672
+     - 8.2%
+   * - ``u_level_rf``
+     - 3,615
+     - 0.593
+     - 0.633
+     - 7.8%
+   * - ``u_lms``
+     - 2,241
+     - 0.514
+     - 0.559
+     - 6.9%
+   * - ``u_sample_pipe``
+     - 373
+     - 0.422
+     - 0.460
+     - 5.6%
+   * - ``u_slicer``
+     - 1,147
+     - 0.343
+     - 0.368
+     - 4.5%
+   * - timing repair
+     - 734
+     - 0.150
+     - 0.160
+     - 2.0%
+   * - port buffers
+     - 249
+     - 0.084
+     - 0.090
+     - 1.1%
+   * - ``u_access_port``
+     - 380
+     - 0.075
+     - 0.080
+     - 1.0%
+   * - tie cells
+     - 2
+     - 0.000
+     - 0.000
+     - 0.0%
+
+.. list-table:: ``rxeq_top_113g`` by unit, against ``rxeq_top``
+   :header-rows: 1
+
+   * - group
+     - cells
+     - mW (1.0)
+     - mW (grade)
+     - share
+   * - 16 tiles
+     - 16
+     - 121.497
+     - 130.426
+     - 90.9%
+   * - clock tree
+     - 853
+     - 4.645
+     - 4.954
+     - 3.5%
+   * - timing repair buffers
+     - 6,697
+     - 3.712
+     - 3.963
+     - 2.8%
+   * - ``u_decision_bus``
+     - 389
+     - 0.887
+     - 0.947
+     - 0.7%
+   * - ``u_core_regs``
+     - 489
+     - 0.677
+     - 0.722
+     - 0.5%
+   * - port buffers
+     - 3,252
+     - 0.654
+     - 0.698
+     - 0.5%
+   * - logic with generated names
+     - 10,965
+     - 0.416
+     - 0.444
+     - 0.3%
+   * - ``u_access_net``
+     - 278
+     - 0.397
+     - 0.424
+     - 0.3%
+   * - ``u_dac_bank``
+     - 1,695
+     - 0.373
+     - 0.398
+     - 0.3%
+   * - ``u_sequencer``, ``u_ahb_slave``, ``u_thresh_engine``, ``u_wrap_link``, ``u_reset_pipe``
+     - 404
+     - 0.504
+     - 0.535
+     - 0.4%
+
+Every group rises by 6.6 to 9.0% (``u_sample_pipe`` the most) with the clock. Not covered, as for 1.0: glitch power and power
+at SS and FF.

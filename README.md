@@ -1,7 +1,8 @@
 # Locket-RXEQ
 
 Locket-RXEQ is the adaptive-threshold slicer controller and feed-forward equalizer of one
-106.25 GBd PAM4 receive lane, in ASAP7 at 1.107 GHz (`clk_core`, 903.3 ps). Each cycle it takes
+106.25 GBd PAM4 receive lane, in ASAP7 at 1.107 GHz (`clk_core`, 903.3 ps), and in a second
+speed grade for 113.4375 GBd at 1.1816 GHz (846.2 ps) with the same RTL, outline and pins. Each cycle it takes
 the 1,440 thermometer bits of the lane's comparator bank, decodes 96 phases, equalizes them with
 a six-tap FFE and slices them into 96 PAM4 decisions, while a threshold engine adapts the 240
 comparator DAC codes and a sign-sign LMS loop adapts the FFE. It is built as 16 hardened tiles
@@ -10,7 +11,28 @@ the clock-domain bridge, the engine, the DAC code bank and the decision bus.
 
 ![Routed top level (top-route-8c, whose layout the rebuilds top-route-9 and top-route-10 gave again): 16 tiles in a row on the south edge with their units in colour, the DAC bank along the south strip, the control logic in the north strip; legend of the unit colours below the layout](runs/rxeq_top_routed.png)
 
-**Status: both levels signed off; release 1.0 (tag `v1.0`).** `make signoff` from a fresh clone
+**Status: release 1.1. Both grades signed off: 106.25 GBd (`rxeq_tile`, `rxeq_top`) and
+113.4375 GBd (`rxeq_tile_113g`, `rxeq_top_113g`).** In make-signoff-7, one build folder that
+started empty this session, release 1.0's levels were built again to GDS with the release's
+figures, the 113.4375 GBd levels were made from them as metal-free ECOs, and `make signoff` and
+`make signoff GRADE=113g` at 28fd202 gave SIGNOFF PASS on all four levels with every project check
+passing on both grades (the grade's last `make signoff GRADE=113g`: tile 28 and top 31 checks passed, flat timing +5.1 ps at SS and +6.6 ps at FF). `signoff run --release` passes on both levels of the new
+grade (release-check-3), and the views of both grades were written and read back (handoff-6).
+`signoff/pending` is empty. The figures by grade are in the table below, the history of the
+grade's ECO in `runs/grade_113g.rst`.
+
+## Grades and releases
+
+Each release is named by its commit, since tags do not reach the landed repository. A later
+release keeps every earlier grade buildable and signed off: `make signoff` builds 106.25 GBd as
+before, and `make signoff GRADE=113g` the 113.4375 GBd grade.
+
+| grade | levels | `clk_core` | release (commit) | clean run | setup at SS: tile / top / flat | hold at FF: tile / top / flat | SLVT share, whole | power at TT (top, sustained) | static IR: tile / top |
+|---|---|---|---|---|---|---|---|---|---|
+| 106.25 GBd | `rxeq_tile`, `rxeq_top` | 903.3 ps | 1.0 (9fbd7d7), and again in 1.1 (28fd202) | make-signoff-4 (1.0); make-signoff-7 (1.1), the same figures | +7.5 / +8.6 / +7.5 ps | +4.5 / +4.9 / +6.6 ps | 6.7% | 133.8 mW | 0.18% / 0.74% |
+| 113.4375 GBd | `rxeq_tile_113g`, `rxeq_top_113g` | 846.2 ps | 1.1 (28fd202) | make-signoff-7 | +5.1 / +5.5 / +5.1 ps | +4.0 / +4.9 / +6.6 ps | 9.4% | 143.5 mW | 0.20% / 0.79% |
+
+**Release 1.0 (106.25 GBd).** `make signoff` from a fresh clone
 of 57920a7 into an empty build folder (make-signoff-4, 8 threads) built both levels to GDS and
 through the top's ECO stage in 2 hours 12 minutes, and then passed both sign-offs: the tile
 (SIGNOFF PASS, signoff-tile-10, 27 checks passed) and the top (SIGNOFF PASS, signoff-top-12, 30
@@ -87,20 +109,79 @@ within the bench's 40 s. The sequencer's own test in CI catches it (see the veri
 
 ## Release 1.0
 
-Release 1.0 is tag `v1.0` on 9fbd7d7, the commit that added this section. Its RTL, constraints,
-flow and sign-off configuration are those of 57920a7, on which the release runs ran. The commits
-between add the sequencer's test, the release's figures in the documents and run records, and
-nothing that a flow stage or a sign-off run reads, so `make signoff` at the tag finds every
-stage of make-signoff-4's build current.
+Release 1.0 is commit 9fbd7d7 (tagged `v1.0` where it was made; the tag is not part of the
+landed repository). Its RTL, constraints, flow and sign-off configuration are those of 57920a7,
+on which the release runs ran. The commits between add the sequencer's test, the release's
+figures in the documents and run records, and nothing that a flow stage or a sign-off run reads,
+so `make signoff` at 9fbd7d7 finds every stage of make-signoff-4's build current.
 
 | run | what | result |
 |---|---|---|
 | make-signoff-4 | `make signoff` from a fresh clone of 57920a7 into an empty build folder, 8 threads | SIGNOFF PASS on both levels (signoff-tile-10, 27 passed; signoff-top-12, 30 passed); scan shift, flat timing, flat clocks, targets and four-state pass; 3 hours 15 minutes |
 | release-check-2 | `signoff run --release` on both levels of that build | SIGNOFF PASS on both, nothing open |
 | handoff-4 | `make handoff` and `make handoff-check` on that build, against both sign-off reports | every view of both levels written, 20 read-back checks passed |
-| make-signoff-5 | `make signoff` in a clean checkout of the tagged commit 9fbd7d7, on make-signoff-4's build folder (run after the tag) | every flow stage up to date; SIGNOFF PASS on both levels and every check passes again, 57 minutes |
+| make-signoff-5 | `make signoff` in a clean checkout of 9fbd7d7, on make-signoff-4's build folder | every flow stage up to date; SIGNOFF PASS on both levels and every check passes again, 57 minutes |
 
 The records are in `runs/closure.rst` (Release 1.0) and `runs/handoff.rst`.
+
+## Release 1.1
+
+Release 1.1 adds the 113.4375 GBd grade and keeps 106.25 GBd as released. Its commit is
+28fd202. The runs below were made in one build folder that started empty at the start of a
+session (make-signoff-7), on commits whose flow, constraints and sign-off configuration are those
+of 28fd202 (427915a changed the swap round's hold guard, and 4b491e0 and 28fd202 add only
+records); the commits after 28fd202 add only run records and documents, nothing that a flow
+stage or a sign-off run reads.
+
+The grade's levels are metal-free ECOs of release 1.0's final layouts at 846.2 ps: threshold-
+voltage swaps only, with sign-off's `frozen` check holding placement, pins, pin order, outline,
+logic and every metal and via layer to 1.0's database (see *Speed grades* in the floorplan
+chapter and in the integration notes, and `runs/grade_113g.rst`). The tile took 872 swaps (SLVT 6.98% to 9.87%), the top 25
+(0.46% to 0.56%). Release 1.0's layouts came out of the same build byte for byte as before the
+grade (make-signoff-6) and with the release's figures (make-signoff-7).
+
+| run | what | result |
+|---|---|---|
+| make-signoff-7 | from a fresh clone of 9262277 into an empty build folder, 8 threads: 1.0's levels to GDS and ECO, the grade's ECOs (tile-eco-113g-6 and top-eco-113g-1 at 427915a, after the tile's first round at 9262277 was stopped for its speed), then `make signoff` and `make signoff GRADE=113g` at 28fd202 on that build | 106.25 GBd: SIGNOFF PASS on both levels (signoff-tile-11, 27 passed; signoff-top-13, 30 passed), figures equal to release 1.0's, scan shift, flat timing (+7.5 and +6.6 ps), flat clocks (486.9 ps insertion, 68.9 ps skew), targets and four-state pass. 113.4375 GBd: SIGNOFF PASS on both levels (signoff-tile-113g-4, 28 passed; signoff-top-113g-3, 31 passed, ``record`` compared), scan shift, flat timing (+5.1 and +6.6 ps), flat clocks (insertion at most 486.9 ps and skew 68.9 ps at SS, as for 1.0), targets and four-state pass |
+| release-check-3 | `signoff run --release` on `rxeq_tile_113g` and `rxeq_top_113g` | SIGNOFF PASS on both, nothing open (tile 28 passed, top 31 passed) |
+| handoff-6 | `make handoff` and `make handoff-check` of both grades, against their sign-off reports | every view of both grades written; read-back 24 checks passed for 106.25 GBd and 26 for 113.4375 GBd (the LEF and pin order of each grade level equal to 1.0's), 0 failed |
+
+Figures of the 113.4375 GBd grade (the targets not listed are as for 1.0 in the table above,
+measured on the grade's layouts by the same checks):
+
+| target | limit | measured | run |
+|---|---|---|---|
+| `clk_core` setup at SS | 0 ps | tile +5.1 ps, top +5.5 ps, flat +5.1 ps | signoff-tile-113g-4, signoff-top-113g-3, `make flat-timing GRADE=113g` |
+| hold at FF | 0 ps | tile +4.0 ps, top +4.9 ps, flat +6.6 ps | the same |
+| ports (`cmp_therm`, `dac_code`, decision bus, AHB) | as 1.0 | in the SDC; worst input setup 89.5 ps and output setup 98.0 ps at SS at the top's ports | signoff `sdc`, handoff-6 |
+| clock insertion and skew | 600 ps, 100 ps | insertion at most 486.9 ps and skew 68.9 ps at SS, as for 1.0 | `make flat-clocks GRADE=113g` |
+| SLVT share | 28% | tile 9.87%, top 0.56%, whole 9.41% | `make targets GRADE=113g` |
+| tile utilization, channels | 58%, 10 um | 58.66%, 7.992 um (the layout is 1.0's) | `make targets GRADE=113g` |
+| register file increment and read paths | met, no exception | worst setup +79.0 ps (SS), worst hold +31.3 ps (FF), at 846.2 ps | `make targets GRADE=113g` |
+| scan | every chain shifts | every chain of both grade netlists shifts (1,955 flops in the tile, 34,523 at the top) | `make scan-shift GRADE=113g` |
+| static IR drop | 1% tile, 2% top | 0.20%, 0.79% | signoff-tile-113g-4, signoff-top-113g-3 |
+| power | sustained workload | tile 8.15 mW, top 143.5 mW at TT (1.0: 7.59 and 133.8 mW) | the same |
+| DRC, LVS, frozen layers | clean, every metal and via layer as 1.0's | DRC clean on the windows the deck drew, LVS traced clean, `frozen` 24 of 24 items with 0 changes at each level | the same |
+
+Open weaknesses of the grade, none of them a target:
+
+- The swap round logs, and judges its candidates by, the first path that OpenSTA returns at an
+  endpoint, one per path group, not the worst of them: the 13 hold-buffer swaps at the grade's
+  top were logged against the AHB-side path's 357 to 412 ps while the path that needed them came
+  from the reset pipe. Its stop and its limits read the worst slack of all groups, and sign-off
+  passes; changing the choice would change release 1.0's top round, so it stays.
+- The grade tile's hold at FF reads +4.51 ps in the round's own session and +4.04 ps in sign-off
+  on the same path (`scan_in[1]` into an S6 product's scan input), where both read +4.51 ps
+  before the round. The 0.47 ps is not explained.
+- make-signoff-7 was not one uninterrupted `make signoff-all`. Its first make (`make signoff
+  GRADE=113g` at 9262277) was stopped after 1.0's tile ECO and went on as `make
+  tile-abstract-113g` and `make top-eco` side by side; the grade tile's first round was stopped
+  for its speed (tile-eco-113g-5) and ran again at 427915a; the grade's sign-off records were
+  written by `--record` runs before the last `make signoff GRADE=113g`; and 1.0's `make signoff`
+  ran at 4b491e0, whose flow and sign-off inputs equal 28fd202's.
+- make-signoff-6, the rebuild of 1.0 after the period parameter, has no top sign-off (the
+  machine was shut down during it); its layouts were compared byte for byte, and make-signoff-7
+  signed 1.0 off again.
 
 ## Building and testing
 
