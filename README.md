@@ -14,8 +14,9 @@ the clock-domain bridge, the engine, the DAC code bank and the decision bus.
 **Status: release 1.1. Both grades signed off: 106.25 GBd (`rxeq_tile`, `rxeq_top`) and
 113.4375 GBd (`rxeq_tile_113g`, `rxeq_top_113g`).** In make-signoff-7, one build folder that
 started empty this session, release 1.0's levels were built again to GDS with the release's
-figures, the 113.4375 GBd levels were made from them as metal-free ECOs, and `make signoff` and
-`make signoff GRADE=113g` at 28fd202 gave SIGNOFF PASS on all four levels with every project check
+figures, the 113.4375 GBd levels were made from them as metal-free ECOs, and `make signoff` (at
+4b491e0, whose flow and sign-off inputs are 28fd202's) and `make signoff GRADE=113g` at 28fd202
+gave SIGNOFF PASS on all four levels with every project check
 passing on both grades (the grade's last `make signoff GRADE=113g`: tile 28 and top 31 checks passed, flat timing +5.1 ps at SS and +6.6 ps at FF). `signoff run --release` passes on both levels of the new
 grade (release-check-3), and the views of both grades were written and read back (handoff-6).
 `signoff/pending` is empty. The figures by grade are in the table below, the history of the
