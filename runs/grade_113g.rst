@@ -494,6 +494,10 @@ with 427915a's as well. Then:
   --release`` of both grade levels (release-check-3), and the last ``make signoff GRADE=113g``
   at 28fd202, below.
 
+The layout pictures in ``runs/`` serve both grades: a grade level has 1.0's cells, places and
+wires, and differs only in the implant layers of the swapped cells, which the pictures do not
+draw.
+
 Final netlists and DEF of this build (first 16 hex digits of SHA-256), for later comparison:
 ``rxeq_tile`` 6_final.v e16682eb37960dd8, 6_final.def 64717180d7a8ccd5; ``rxeq_top`` 6_final.v
 b8bb759ba4d6a312, 6_final.def 7e87dcf21e33eae0; ``rxeq_tile_113g`` 6_final.v ee760bdba8fc00a5;

@@ -58,10 +58,10 @@ resized cells (`make eco-resize-trial`).
 Open weaknesses, none of them a target: the ECO stage's drive-up repeats two helpers of the
 timing repair script, its setup trial judges only the endpoint it aims at, its tap tolerance is
 fixed and it scans every instance for each candidate; the top's view writer repeats the list of
-data inputs of the view timing script; `rst_core_n` is left out of the top's port comparison in
-the hand-off read-back, and the top's Liberty views are not repeatable byte for byte, since the
-order of `scan_en`'s timing groups for its two clocks can change between runs (see the
-integration notes). See `runs/closure.rst` and `runs/README.rst` for the runs.
+data inputs of the view timing script. Two weaknesses of release 1.0's hand-off are mended
+since (handoff-5 and handoff-6): the read-back now compares `rst_core_n` too, and the top's
+Liberty views repeat byte for byte (each pin's timing groups sorted by related pin). See
+`runs/closure.rst` and `runs/README.rst` for the runs.
 
 **RTL freeze:** the RTL is frozen at commit 67862a6, the last change under `rtl/` (declared with
 the first whole sign-off run, and coverage has been in CI since). From there on an RTL change
@@ -204,8 +204,8 @@ database and on the top's netlist, synthesized against views of the placed tile.
 synthesized top, and it runs the bridge test at both clock ratios (`clk_core` at 903.3 and
 846.2 ps against `hclk` at 2.5 ns). The grades share the RTL and the benches, so the bench,
 mutant and coverage runs of `rxeq_tile` and `rxeq_top` (in CI, and in each whole sign-off)
-serve both grades; the grade's own sign-offs run the same benches on the grade's final netlists
-(`gatesim`) at its period.
+serve both grades; the grade's own sign-offs also run the benches on the grade's final
+netlists (`gatesim`).
 
 `make signoff` (grade 106.25 GBd, levels `rxeq_tile` and `rxeq_top`) builds both levels from a clean checkout to GDS (2 hours 12 minutes at 8 threads
 in make-signoff-4, then about 50 minutes of sign-off and 13 of checks), runs `signoff run` on
