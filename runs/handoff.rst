@@ -580,3 +580,31 @@ under ``cmp``.
 
 Not checked here: whether the writer before the sort would have changed the order again in
 these runs, since we did not run it. The rest is as listed for handoff-4.
+
+Both grades from one build (handoff-6)
+--------------------------------------
+
+On make-signoff-7's layouts, ``make handoff`` and ``make handoff GRADE=113g`` wrote the views of
+all four levels, and ``make handoff-check`` read each grade's views back against that grade's
+sign-off reports (106.25 GBd: signoff-tile-11 and signoff-top-13; 113.4375 GBd: the reports of
+signoff-tile-113g-3 and signoff-top-113g-2, copied aside before the last ``make signoff
+GRADE=113g`` emptied their folders). 106.25 GBd: ``handoff: 24 passed, 0 failed``; 113.4375 GBd:
+``handoff: 26 passed, 0 failed``, the two more being the LEF and pin-order matches::
+
+    LEF MATCH PASS: rxeq_tile_113g matches 1.0's outline and 252 pins, its obstructions and its pin order
+    LEF MATCH PASS: rxeq_top_113g matches 1.0's outline and 3243 pins, its obstructions and its pin order
+
+The grade top's slow view against its netlist::
+
+    rxeq_top_113g slow: 3241 signal pins, 6425 port slacks compared
+    group               view   netlist  worst port                   largest gap  port
+    input setup         89.5      88.3  cmp_therm[139]                       1.2  cmp_therm[413]
+    input hold          51.2      51.5  ahb_hwdata[1]                        1.1  cmp_therm[983]
+    output setup        98.0      98.7  dac_code[799]                        0.7  dec_sym[106]
+    output hold         69.9      71.6  dec_sym[150]                         1.6  dac_code[936]
+    PORT TIMING rxeq_top_113g slow PASS
+
+The same groups at 106.25 GBd read 146.6, 51.2, 155.1 and 69.9 ps: setup 57.1 ps less with the
+period, hold the same. The mean ``clk_core`` insertion written into the top's Liberty is 426.9,
+330.5 and 275.7 ps at SS, TT and FF in both grades; the tile's rises by 0.01 ps (159.846 against
+159.834 ps at SS).
