@@ -541,3 +541,13 @@ power-report:
 .PHONY: ci
 ci:
 	bash tests/ci.sh
+
+# ECO 1 (DAC code window)
+# The released RTL, model and bench with eco/eco1.patch applied, in build/eco1. The patched
+# generator writes that bench's cases there.
+.PHONY: eco1-src
+eco1-src:
+	rm -rf build/eco1 && mkdir -p build/eco1
+	cp -r rtl model tb build/eco1/
+	patch -p1 -s -d build/eco1 < eco/eco1.patch
+	python3 build/eco1/model/gen_cases.py

@@ -388,6 +388,11 @@ transfer is not fixed.
      - ``CLEAR_DATA``
      - R
      - ``{8'h00, level, counter}`` returned by the last read and clear; reset 0
+   * - 0x120
+     - ``DAC_WINDOW``
+     - RW
+     - from release 1.2: bits 5:0 low code L, reset 0; bits 13:8 high code H, reset 63; the
+       engine's codes are limited to [L, H]
    * - 0x140 + 4i
      - ``TARGET[i]``, i = 0 to 14
      - RW
@@ -402,10 +407,18 @@ transfer is not fixed.
      - a read is op 0, a write op 3 on tile *t*'s access port, as AHB; read data bits 23:0
 
 Writes to ``DAC`` are refused while ``thr_run`` is set or a threshold turn is active. A write to
+``DAC_WINDOW`` is refused in the same cases, and when its L is greater than its H. A write to
 ``CLEAR_CMD`` is refused when the tile refuses it. A tile register access is refused when the
 tile refuses it. Plain reads are always allowed. Every access to an address from 0x100 up is
 carried to the core domain, and is refused while the bridge is down (core in reset, or either
 side not yet joined after a reset).
+
+The core registers take a request from the bridge at one edge and decode it in the cycle after
+it. A ``DAC`` write is judged in that decode cycle. A ``DAC_WINDOW`` write is judged one cycle
+earlier, on ``thr_run``, the threshold-turn flag (``LOOP_STATUS`` bit 0) and the written L and H
+as they stand in the cycle before the taking edge. Reserved bits of ``DAC_WINDOW`` read 0 and
+are ignored on a write. In releases 1.0 and 1.1, 0x120 is unmapped and answers ERROR; 0x11C
+is unmapped in every release.
 
 Where AHB meets the loops
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -422,6 +435,16 @@ Where AHB meets the loops
        boundary
    * - AHB and the engine on the DAC bank
      - cannot meet: AHB DAC writes are refused while the engine may write
+   * - ``DAC_WINDOW`` write and the start of a threshold turn
+     - cannot meet: a turn starts only at a visit boundary with ``thr_run`` set, and a window
+       write is refused while ``thr_run`` is set. A turn that ends between the judging cycle and
+       the decode cycle leaves the write refused
+   * - ``DAC_WINDOW`` and the engine
+     - a window accepted while no turn runs applies from the engine's next code write; codes
+       already in the bank keep their values until then
+   * - AHB ``DAC`` write outside the window
+     - taken as written and read back unchanged; the engine's next write of that code, in a
+       pass that is not a clear pass, puts it inside the window
    * - counter clear while counting
      - refused by the tile (``cnt_enable`` high); allowed during an LMS turn
    * - integrator write while the LMS loop updates
@@ -449,7 +472,8 @@ from 0x100 up get ERROR until the bridge is up again.
 synchronous, and the first transfer after it is taken: a transfer whose address phase is
 sampled at the second ``hclk`` edge after ``hresetn`` rises completes normally (an ID read is
 OKAY; a core access is OKAY if the bridge is already up, else ERROR). A reset of ``hclk``
-alone leaves the core's loops and data path running.
+alone leaves the core's loops and data path running, and every core register as it was
+(``DAC_WINDOW`` too); a core reset returns ``DAC_WINDOW`` to [0, 63].
 
 The bridge is reset as one unit. Each side's reset is synchronised into the other domain and
 acknowledged back; the request and response toggles are cleared only once the other side

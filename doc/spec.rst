@@ -196,15 +196,32 @@ loop switches. For each code *i* of the visited tile, with its current code c an
 2^(5-r):
 
 - bisection (r < 6): if F(i) < ``TARGET[i]`` the code is kept, else the step is subtracted; then,
-  for r < 5, half the step is added. The result is limited to 0 to 63. From the reset value 32
-  this is a six-bit successive approximation.
+  for r < 5, half the step is added. The result is limited to the code window. From the reset
+  value 32 this is a six-bit successive approximation.
 - tracking (r = 6): +1 if F(i) < ``TARGET[i]``, -1 if F(i) > ``TARGET[i]``, else unchanged,
-  limited to 0 to 63.
+  limited to the code window.
+
+The code window is [0, 63] in releases 1.0 and 1.1. From release 1.2 it is [L, H], set by
+``DAC_WINDOW``: chip test finds for each part the codes over which the comparator DAC is usable,
+and the engine must never write a code outside them. A result below L is written as L and one
+above H as H. Only the engine's codes are limited. A code written over AHB is kept as written,
+and its next engine write brings it into the window, because that write limits whatever the
+step gives. With ``DAC_WINDOW`` at its reset value [0, 63] the engine writes exactly the codes
+of release 1.0.
 
 Before they are written, the 15 proposed codes of the tile are made non-decreasing: code 0 is
 written as proposed and code *i* as the larger of its proposal and the code written for *i-1*.
 Without this rule two adjacent codes can cross, and because the bin only counts ones the
 swapped comparators report the same counts, so the loop drives them further apart.
+
+Limiting comes before this rule. Both proposals lie in [L, H], so the larger one does too, and
+because limiting never reverses the order of two values the result equals limiting after the
+rule.
+
+In the engine the three possible results of a step (up, down, and for tracking unchanged) are
+each formed and limited in parallel from the current code, and the comparison result selects
+one of them. So the window adds no logic in series on the path from the DAC bank's read data
+to the written code.
 
 Access net
 ~~~~~~~~~~
