@@ -332,24 +332,27 @@ rxeq_top_113g.orfs_args = TILE_ABSTRACT=$(GRADE_TILE_VIEWS) TILE_GDS=$(GRADE_TIL
 GRADE_ECO_ARGS := ECO_METAL_FREE=1 ECO_SWAP_STEPS=all ECO_SWAP_GAIN=path ECO_SWAP_BARRED=1 ECO_MAX_SWAPS=3000 \
 	ECO_SETUP_MARGIN=5 ECO_SLVT_LIMIT_PCT=28 ECO_HOLD_GUARD=20 ECO_HOLD_GUARD_INSIDE=10
 
+# A level's round starts from the final layout of its start level, which is its base unless
+# it names another.
+start_of = $(or $($(1).start),$($(1).base))
 grade_eco.result = results/6_eco.done
 grade_eco.vars = NUM_CORES=$(NUM_CORES) $(GRADE_ECO_ARGS)
 define grade_eco.steps
 rm -f $(BUILD)/$(1)/results/6_eco.done $(BUILD)/$(1)/results/6_start_slack.txt
 mkdir -p $(BUILD)/$(1)/results $(BUILD)/$(1)/objects
-$(if $(filter rxeq_top_113g,$(1)),klayout -b -r $(PROJECT)/flow/scripts/strip_kit_cells.py \
+$(if $(filter rxeq_top_113g%,$(1)),klayout -b -r $(PROJECT)/flow/scripts/strip_kit_cells.py \
 	-rd block=$(BUILD)/rxeq_tile_113g/results/6_final.gds -rd out=$(GRADE_TILE_MERGE_GDS) -rd kit="$(KIT_GDS)")
-signoff run signoff/$(1).toml --only slack -D level=$($(1).base) -j $(NUM_CORES) --out build/signoff/$(1)_start || true
+signoff run signoff/$(1).toml --only slack -D level=$(call start_of,$(1)) -j $(NUM_CORES) --out build/signoff/$(1)_start || true
 python3 $(PROJECT)/flow/scripts/signoff_slack.py build/signoff/$(1)_start/report.json > $(BUILD)/$(1)/results/6_start_slack.txt
 rm -rf $(BUILD)/$(1)_eco
 $(call orfs,$(1)) $(call eco_dirs,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	ECO_ODB=$(BUILD)/$($(1).base)/results/6_final.odb ECO_SPEF=$(BUILD)/$($(1).base)/results/6_final.spef \
+	ECO_ODB=$(BUILD)/$(call start_of,$(1))/results/6_final.odb ECO_SPEF=$(BUILD)/$(call start_of,$(1))/results/6_final.spef \
 	ECO_SIGNOFF_SLACK="$$(cat $(BUILD)/$(1)/results/6_start_slack.txt)" ECO_REQUIRE_SIGNOFF_SLACK=1 $(GRADE_ECO_ARGS)
 if [ -f $(BUILD)/$(1)_eco/results/6_1_fill.odb ]; then \
 	$(call orfs,$(1)) $(call eco_dirs,$(1)) do-6_report do-gds && \
 	$(foreach ext,$(FINAL_FILES),cp $(BUILD)/$(1)_eco/results/6_final.$(ext) $(BUILD)/$(1)/results/6_final.$(ext) &&) true; \
 else \
-	$(foreach ext,$(FINAL_FILES),cp $(BUILD)/$($(1).base)/results/6_final.$(ext) $(BUILD)/$(1)/results/6_final.$(ext) &&) true; \
+	$(foreach ext,$(FINAL_FILES),cp $(BUILD)/$(call start_of,$(1))/results/6_final.$(ext) $(BUILD)/$(1)/results/6_final.$(ext) &&) true; \
 fi
 touch $(BUILD)/$(1)/results/6_eco.done
 endef
@@ -545,9 +548,94 @@ ci:
 # ECO 1 (DAC code window)
 # The released RTL, model and bench with eco/eco1.patch applied, in build/eco1. The patched
 # generator writes that bench's cases there.
-.PHONY: eco1-src
+.PHONY: eco1-src eco1-synth
 eco1-src:
 	rm -rf build/eco1 && mkdir -p build/eco1
 	cp -r rtl model tb build/eco1/
 	patch -p1 -s -d build/eco1 < eco/eco1.patch
 	python3 build/eco1/model/gen_cases.py
+
+# The patched top, synthesized by the released script and settings into build/flow/rxeq_top_eco1.
+# Its netlist is what ECO 1 copies cones from, and what sign-off's equiv compares both ECO levels
+# with.
+rxeq_top_eco1.base := rxeq_top
+rxeq_top_eco1.period := 903.3
+ECO1_RTL = $(sort $(wildcard $(PROJECT)/rtl/common/*.sv)) $(sort $(wildcard $(PROJECT)/build/eco1/rtl/top/*.sv))
+rxeq_top_eco1.orfs_args = TILE_ABSTRACT=$(TILE_ABSTRACT) TILE_GDS=$(TILE_MERGE_GDS) VERILOG_FILES='$(ECO1_RTL)'
+rxeq_top_eco1.synth.inputs = flow/rxeq_top/synth.mk rtl/common/*.sv build/eco1/rtl/top/*.sv flow/scripts/synth.tcl \
+	flow/rxeq_top/keep_registers.tcl flow/rxeq_top/config.mk $(TILE_ABSTRACT)/rxeq_tile_slow.lib
+
+eco1-synth: eco1-src $(TILE_ABSTRACT)/rxeq_tile.lef
+	$(call run_stage,rxeq_top_eco1,synth)
+
+# rxeq_top_eco1: release 1.0's final top with the patch
+# eco_cones.py finds the gates of the patched netlist that the released database lacks, and
+# eco_patch.tcl copies them in, with the new registers as scan flops, places them in free sites
+# near their connections (every start cell locked, the riser's column kept free), and lists the
+# nets whose pins changed. eco_route.tcl routes just those nets against the held layout. The
+# level's metal-free swap round then runs on the extracted result, as release 1.0's did.
+ECO1_ARGS := ECO_PREFIX=eco1 ECO_RISER_CLEAR_UM=3 ECO_FILL_MARGIN_UM=3 ECO_MAX_DISPLACEMENT_UM=20 \
+	ECO_CLOCK_FLOPS='u_core_regs.*'
+eco_work = WORK_HOME=$(BUILD)/$(1) RESULTS_DIR=$(BUILD)/$(1)/results LOG_DIR=$(BUILD)/$(1)/logs \
+	REPORTS_DIR=$(BUILD)/$(1)/reports OBJECTS_DIR=$(BUILD)/$(1)/objects
+
+functional_eco.result = results/6_eco.done
+functional_eco.vars = NUM_CORES=$(NUM_CORES) $(ECO1_ARGS) $(rxeq_top.eco_args)
+define functional_eco.steps
+rm -f $(BUILD)/$(1)/results/6_eco.done
+mkdir -p $(BUILD)/$(1)/reports
+python3 $(PROJECT)/flow/scripts/eco_cones.py --released $(TOP_RESULTS)/1_2_yosys.v \
+	--patched $(BUILD)/$(1)/results/1_2_yosys.v --libraries $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	--out $(BUILD)/$(1)/results/eco_patch.json --tcl $(BUILD)/$(1)/results/eco_patch.tcl \
+	> $(BUILD)/$(1)/reports/eco_cones.txt
+rm -rf $(BUILD)/$(1)_patch && mkdir -p $(BUILD)/$(1)_patch/results
+$(call orfs,$(1)) $(call eco_work,$(1)_patch) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_patch.tcl \
+	RUN_LOG_NAME_STEM=6_eco_patch ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_PATCH=$(BUILD)/$(1)/results/eco_patch.tcl \
+	ECO_OUT_ODB=$(BUILD)/$(1)_patch/results/6_eco_patch.odb ECO_ROUTE_NETS=$(BUILD)/$(1)_patch/results/route_nets.txt \
+	ECO_REMOVED=$(BUILD)/$(1)_patch/results/removed_cells.txt $(ECO1_ARGS)
+$(call orfs,$(1)) $(call eco_work,$(1)_patch) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_route.tcl \
+	RUN_LOG_NAME_STEM=6_eco_route ECO_ROUTE_ODB=$(BUILD)/$(1)_patch/results/6_eco_patch.odb \
+	ECO_ROUTE_NETS=$(BUILD)/$(1)_patch/results/route_nets.txt ECO_ROUTE_RESULT=$(BUILD)/$(1)_patch/results/6_1_fill.odb
+cp $(TOP_RESULTS)/6_final.sdc $(BUILD)/$(1)_patch/results/6_1_fill.sdc
+$(call orfs,$(1)) $(call eco_work,$(1)_patch) do-6_report do-gds
+$(foreach ext,$(FINAL_FILES),cp $(BUILD)/$(1)_patch/results/6_final.$(ext) $(BUILD)/$(1)/results/6_patched.$(ext) &&) true
+signoff run signoff/$(1).toml --only slack -D final=6_patched -j $(NUM_CORES) --out build/signoff/$(1)_patched || true
+python3 $(PROJECT)/flow/scripts/signoff_slack.py build/signoff/$(1)_patched/report.json > $(BUILD)/$(1)/results/6_patched_slack.txt
+rm -rf $(BUILD)/$(1)_eco
+$(call orfs,$(1)) $(call eco_dirs,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	ECO_ODB=$(BUILD)/$(1)/results/6_patched.odb ECO_SPEF=$(BUILD)/$(1)/results/6_patched.spef \
+	ECO_SIGNOFF_SLACK="$$(cat $(BUILD)/$(1)/results/6_patched_slack.txt)" ECO_REQUIRE_SIGNOFF_SLACK=1 $(rxeq_top.eco_args)
+if [ -f $(BUILD)/$(1)_eco/results/6_1_fill.odb ]; then \
+	$(call orfs,$(1)) $(call eco_dirs,$(1)) do-6_report do-gds && \
+	$(foreach ext,$(FINAL_FILES),cp $(BUILD)/$(1)_eco/results/6_final.$(ext) $(BUILD)/$(1)/results/6_final.$(ext) &&) true; \
+else \
+	$(foreach ext,$(FINAL_FILES),cp $(BUILD)/$(1)/results/6_patched.$(ext) $(BUILD)/$(1)/results/6_final.$(ext) &&) true; \
+fi
+touch $(BUILD)/$(1)/results/6_eco.done
+endef
+
+rxeq_top_eco1.functional_eco.inputs = $(rxeq_top.read) flow/rxeq_top/route.mk constraints/rxeq_top.sdc \
+	signoff/rxeq_top_eco1.toml flow/scripts/eco_cones.py flow/scripts/eco_patch.tcl flow/scripts/eco_route.tcl \
+	flow/scripts/wire_shapes.tcl flow/scripts/eco.tcl flow/scripts/eco_swap.tcl flow/scripts/signoff_slack.py \
+	$(BUILD)/rxeq_top_eco1/results/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/6_final.odb \
+	$(TOP_RESULTS)/6_final.spef $(TILE_GDS)
+
+.PHONY: top-eco-eco1
+top-eco-eco1: eco1-synth top-eco
+	$(call run_stage,rxeq_top_eco1,functional_eco)
+
+# rxeq_top_113g_eco1: rxeq_top_eco1 taken through the grade's round, as release 1.1's top was
+# taken from release 1.0's
+rxeq_top_113g_eco1.base := rxeq_top
+rxeq_top_113g_eco1.start := rxeq_top_eco1
+rxeq_top_113g_eco1.period := 846.2
+rxeq_top_113g_eco1.orfs_args = TILE_ABSTRACT=$(GRADE_TILE_VIEWS) TILE_GDS=$(GRADE_TILE_MERGE_GDS)
+rxeq_top_113g_eco1.grade_eco.inputs = flow/rxeq_top/config.mk flow/rxeq_top/setRC.tcl $(GRADE_TILE_VIEWS)/rxeq_tile.lef \
+	$(GRADE_TILE_VIEWS)/rxeq_tile_slow.lib $(GRADE_TILE_VIEWS)/rxeq_tile_fast.lib flow/rxeq_top/route.mk \
+	constraints/rxeq_top.sdc signoff/rxeq_top_113g_eco1.toml flow/scripts/eco.tcl flow/scripts/eco_swap.tcl \
+	flow/scripts/signoff_slack.py flow/scripts/strip_kit_cells.py $(BUILD)/rxeq_tile_113g/results/6_final.gds \
+	$(BUILD)/rxeq_top_eco1/results/6_final.odb $(BUILD)/rxeq_top_eco1/results/6_final.spef
+
+.PHONY: top-eco-113g-eco1
+top-eco-113g-eco1: tile-abstract-113g top-eco-eco1
+	$(call run_stage,rxeq_top_113g_eco1,grade_eco)

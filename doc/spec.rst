@@ -218,10 +218,12 @@ Limiting comes before this rule. Both proposals lie in [L, H], so the larger one
 because limiting never reverses the order of two values the result equals limiting after the
 rule.
 
-In the engine the three possible results of a step (up, down, and for tracking unchanged) are
-each formed and limited in parallel from the current code, and the comparison result selects
-one of them. So the window adds no logic in series on the path from the DAC bank's read data
-to the written code.
+In the engine the limit and the rule are one selection. The proposal p is compared with H, with
+L and with the code w written for *i-1* side by side, and the code written is H if p > H, L if
+p < L for code 0, p if it is code 0 or p > w, and w otherwise. A proposal below L after code 0
+needs no test of its own, because w already lies in the window and so wins. The window thus
+adds one comparison beside an existing one and one level of selection on the path from the DAC
+bank's read data to the written code.
 
 Access net
 ~~~~~~~~~~

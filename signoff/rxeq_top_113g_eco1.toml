@@ -5,8 +5,10 @@ design = "designs/rxeq_top_113g_eco1.json"
 # The top's gate-level runs simulate 16 tiles beside its netlist.
 patience = 4
 
-# ECO 1 is a functional ECO of release 1.1's 113.4375 GBd top: the patched top's changed cones copied into that
-# final database, routed against the held layout. The tiles are the released ones.
+# At this grade ECO 1 is the 106.25 GBd ECO level's final layout taken through the grade's
+# metal-free swap round with the grade's tiles, so both ECO levels share cells, places and wires.
+# [frozen] compares it with release 1.1's top. -D level=rxeq_top_eco1 times the 106.25 GBd ECO
+# layout at this grade.
 [vars]
 final = "6_final"
 level = "rxeq_top_113g_eco1"
@@ -22,6 +24,23 @@ start = "build/flow/rxeq_top_113g/results/6_final.odb"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "ECO 1 adds the changed cones in free sites and routes only their nets, so every start cell, pin and wire stays where it was"
+
+# ECO 1's own targets, on sign-off's figures against the start database
+[[goal]]
+figure = "cells_added"
+max = 250
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0035
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0029
 
 [[mode]]
 name = "func"

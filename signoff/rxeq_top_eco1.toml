@@ -23,6 +23,23 @@ keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "ECO 1 adds the changed cones in free sites and routes only their nets, so every start cell, pin and wire stays where it was"
 
+# ECO 1's own targets, on sign-off's figures against the start database
+[[goal]]
+figure = "cells_added"
+max = 250
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0066
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0029
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rxeq_top.sdc"]
