@@ -736,3 +736,29 @@ setup falls by the 57.1 ps of the period, and hold does not change:
      - 69.9
      - 35.4
      - 35.4
+
+DAC code window (release 1.2)
+-----------------------------
+
+Release 1.2 adds ``DAC_WINDOW`` (0x120) at both grades, as a functional ECO of the released top
+levels: ``rxeq_top_eco1`` (106.25 GBd) and ``rxeq_top_113g_eco1`` (113.4375 GBd). The tiles, the
+outline, the pins and their order are those of releases 1.0 and 1.1, so a 1.2 top drops into
+the same place as the top of its grade. With ``DAC_WINDOW`` at its reset value [0, 63] the
+block behaves exactly as releases 1.0 and 1.1 at every port and register.
+
+Chip test finds for each part the codes over which the comparator DAC is usable and software
+writes them as the window before the threshold loop runs:
+
+#. With ``thr_run`` clear, read ``LOOP_STATUS`` until bit 0 (threshold turn active) is low. A
+   window write during a turn, or while ``thr_run`` is set, gets ERROR and changes nothing.
+#. Write ``DAC_WINDOW`` with L in bits 5:0 and H in bits 13:8, L not above H, and read it back.
+#. Set ``thr_run``. From the first pass that writes codes, every code that the engine writes
+   lies in [L, H].
+
+Codes written over AHB to ``DAC[t][i]`` are not limited. Such a code stays on ``dac_code`` until
+the engine's next write of that code, which brings it into the window. A core reset returns the
+window to [0, 63], and a reset of ``hclk`` alone leaves it as written.
+
+Software tells the releases apart by a read of 0x120: releases 1.0 and 1.1 answer ERROR, and
+release 1.2 answers OKAY with the window (0x0000_3F00 after a core reset). 0x11C is unmapped in
+every release.
