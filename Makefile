@@ -17,15 +17,32 @@ $(error GRADE is empty for 106.25 GBd or 113g for 113.4375 GBd, not $(GRADE))
 endif
 grade_suffix := $(if $(GRADE),_$(GRADE))
 TILE_LEVEL := rxeq_tile$(grade_suffix)
-TOP_LEVEL := rxeq_top$(grade_suffix)
+
+# Functional ECOs of the released top
+# ECO=eco1 picks the top level of ECO 1 (DAC code window) at GRADE, rxeq_top_eco1 or
+# rxeq_top_113g_eco1. The tiles are the released ones.
+ECO ?=
+ifeq ($(filter-out eco1,$(ECO)),)
+else
+$(error ECO is empty for the released top or eco1 for ECO 1, not $(ECO))
+endif
+TOP_LEVEL := rxeq_top$(grade_suffix)$(if $(ECO),_$(ECO))
+
+# the goals that build the levels of GRADE and ECO
+grade_tile_goal := $(if $(GRADE),tile-abstract-$(GRADE),tile-abstract)
+grade_top_goal := $(if $(GRADE),top-eco-$(GRADE),top-eco)$(if $(ECO),-$(ECO))
 rxeq_tile.period := 903.3
 rxeq_top.period := 903.3
 rxeq_tile_113g.period := 846.2
 rxeq_top_113g.period := 846.2
+rxeq_top_eco1.period := 903.3
+rxeq_top_113g_eco1.period := 846.2
 GRADE_PERIOD := $($(TOP_LEVEL).period)
 
-# The project's own checks judge the levels of GRADE at its period.
-check_env := CORE_PERIOD_PS=$(GRADE_PERIOD) TILE_LEVEL=$(TILE_LEVEL) TOP_LEVEL=$(TOP_LEVEL)
+# The project's own checks judge the levels of GRADE (and ECO) at its period, on the top's RTL of
+# that level.
+check_env := CORE_PERIOD_PS=$(GRADE_PERIOD) TILE_LEVEL=$(TILE_LEVEL) TOP_LEVEL=$(TOP_LEVEL) \
+	TOP_RTL=$(if $(ECO),build/$(ECO)/rtl/top,rtl/top)
 
 # The platform overwrites DONT_USE_CELLS, so the list is passed on the command
 # line. DFFHQx4 joins it because it has no scan twin.
@@ -429,7 +446,7 @@ tile-handoff: $(if $(GRADE),tile-eco-113g,tile-eco)
 
 # The top's views read the tile's own hand-off views of the same grade, which the read-back's
 # netlist session of the top reads too.
-top-handoff: $(if $(GRADE),top-eco-113g,top-eco) tile-handoff
+top-handoff: $(grade_top_goal) tile-handoff
 	mkdir -p $(HANDOFF_TOP)
 	$(call handoff_views,$(TOP_LEVEL),write_top_abstract.tcl,$(HANDOFF_TOP),TILE_VIEWS=$(HANDOFF_TILE))
 	$(call handoff_sdcs,$(TOP_LEVEL),$(HANDOFF_TOP))
@@ -454,12 +471,11 @@ handoff-check:
 		TILE_SIGNOFF_REPORT=$(TILE_SIGNOFF_REPORT) TOP_SIGNOFF_REPORT=$(TOP_SIGNOFF_REPORT) \
 		bash tests/handoff/run.sh
 
-# Both levels of GRADE from a clean checkout to GDS, sign-off of each, then the project's own
-# checks. The 113.4375 GBd grade builds 106.25 GBd's levels first, since it is their ECO. Every
-# step runs, and the target fails if any failed. signoff-all does both grades in turn.
+# Both levels of GRADE (with ECO, the tile and that ECO's top) from a clean checkout to GDS,
+# sign-off of each, then the project's own checks. The 113.4375 GBd grade builds 106.25 GBd's
+# levels first, since it is their ECO, and an ECO level builds the released top it starts from.
+# Every step runs, and the target fails if any failed. signoff-all does all six levels in turn.
 .PHONY: signoff signoff-all
-grade_tile_goal := $(if $(GRADE),tile-abstract-$(GRADE),tile-abstract)
-grade_top_goal := $(if $(GRADE),top-eco-$(GRADE),top-eco)
 # The tile's sign-off runs first: the top's power, IR and levels checks read its report
 # (the top's [[macro]] report). Run side by side, the top found that report gone, since a
 # sign-off run empties its folder when it starts.
@@ -468,14 +484,16 @@ signoff: $(grade_tile_goal) $(grade_top_goal)
 	signoff run signoff/$(TILE_LEVEL).toml -j 4 --out build/signoff/$(TILE_LEVEL) || status=1; \
 	signoff run signoff/$(TOP_LEVEL).toml -j 8 --out build/signoff/$(TOP_LEVEL) || status=1; \
 	for check in scan-shift flat-timing flat-clocks targets four-state; do \
-		$(MAKE) $$check GRADE=$(GRADE) || status=1; \
+		$(MAKE) $$check GRADE=$(GRADE) ECO=$(ECO) || status=1; \
 	done; \
 	exit $$status
 
 signoff-all:
 	status=0; \
-	$(MAKE) signoff GRADE= || status=1; \
-	$(MAKE) signoff GRADE=113g || status=1; \
+	$(MAKE) signoff GRADE= ECO= || status=1; \
+	$(MAKE) signoff GRADE=113g ECO= || status=1; \
+	$(MAKE) signoff GRADE= ECO=eco1 || status=1; \
+	$(MAKE) signoff GRADE=113g ECO=eco1 || status=1; \
 	exit $$status
 
 # The top's ECO drive-up in place (eco_swap.tcl) tried on the routed tile: resizes in a scratch
@@ -559,7 +577,6 @@ eco1-src:
 # Its netlist is what ECO 1 copies cones from, and what sign-off's equiv compares both ECO levels
 # with.
 rxeq_top_eco1.base := rxeq_top
-rxeq_top_eco1.period := 903.3
 ECO1_RTL = $(sort $(wildcard $(PROJECT)/rtl/common/*.sv)) $(sort $(wildcard $(PROJECT)/build/eco1/rtl/top/*.sv))
 rxeq_top_eco1.orfs_args = TILE_ABSTRACT=$(TILE_ABSTRACT) TILE_GDS=$(TILE_MERGE_GDS) VERILOG_FILES='$(ECO1_RTL)'
 rxeq_top_eco1.synth.inputs = flow/rxeq_top/synth.mk rtl/common/*.sv build/eco1/rtl/top/*.sv flow/scripts/synth.tcl \
@@ -584,8 +601,10 @@ functional_eco.vars = NUM_CORES=$(NUM_CORES) $(ECO1_ARGS) $(rxeq_top.eco_args)
 define functional_eco.steps
 rm -f $(BUILD)/$(1)/results/6_eco.done
 mkdir -p $(BUILD)/$(1)/reports
+openroad -python -exit $(PROJECT)/flow/scripts/db_cells.py $(TOP_RESULTS)/6_final.odb $(BUILD)/$(1)/results/released_cells.txt
 python3 $(PROJECT)/flow/scripts/eco_cones.py --released $(TOP_RESULTS)/1_2_yosys.v \
 	--patched $(BUILD)/$(1)/results/1_2_yosys.v --libraries $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	--database-cells $(BUILD)/$(1)/results/released_cells.txt \
 	--out $(BUILD)/$(1)/results/eco_patch.json --tcl $(BUILD)/$(1)/results/eco_patch.tcl \
 	> $(BUILD)/$(1)/reports/eco_cones.txt
 rm -rf $(BUILD)/$(1)_patch && mkdir -p $(BUILD)/$(1)_patch/results
@@ -615,7 +634,7 @@ touch $(BUILD)/$(1)/results/6_eco.done
 endef
 
 rxeq_top_eco1.functional_eco.inputs = $(rxeq_top.read) flow/rxeq_top/route.mk constraints/rxeq_top.sdc \
-	signoff/rxeq_top_eco1.toml flow/scripts/eco_cones.py flow/scripts/eco_patch.tcl flow/scripts/eco_route.tcl \
+	signoff/rxeq_top_eco1.toml flow/scripts/db_cells.py flow/scripts/eco_cones.py flow/scripts/eco_patch.tcl flow/scripts/eco_route.tcl \
 	flow/scripts/wire_shapes.tcl flow/scripts/eco.tcl flow/scripts/eco_swap.tcl flow/scripts/signoff_slack.py \
 	$(BUILD)/rxeq_top_eco1/results/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/6_final.odb \
 	$(TOP_RESULTS)/6_final.spef $(TILE_GDS)
@@ -628,7 +647,6 @@ top-eco-eco1: eco1-synth top-eco
 # taken from release 1.0's
 rxeq_top_113g_eco1.base := rxeq_top
 rxeq_top_113g_eco1.start := rxeq_top_eco1
-rxeq_top_113g_eco1.period := 846.2
 rxeq_top_113g_eco1.orfs_args = TILE_ABSTRACT=$(GRADE_TILE_VIEWS) TILE_GDS=$(GRADE_TILE_MERGE_GDS)
 rxeq_top_113g_eco1.grade_eco.inputs = flow/rxeq_top/config.mk flow/rxeq_top/setRC.tcl $(GRADE_TILE_VIEWS)/rxeq_tile.lef \
 	$(GRADE_TILE_VIEWS)/rxeq_tile_slow.lib $(GRADE_TILE_VIEWS)/rxeq_tile_fast.lib flow/rxeq_top/route.mk \

@@ -1,0 +1,11 @@
+"""Names of every cell of a database, one a line, as the netlist writes them (run by openroad -python)."""
+
+import sys
+
+import odb
+
+database = odb.dbDatabase.create()
+odb.read_db(database, sys.argv[1])
+with open(sys.argv[2], "w") as out:
+    for inst in database.getChip().getBlock().getInsts():
+        out.write(inst.getName().replace("\\", "") + "\n")
