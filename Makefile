@@ -591,13 +591,18 @@ eco1-synth: eco1-src $(TILE_ABSTRACT)/rxeq_tile.lef
 # near their connections (every start cell locked, the riser's column kept free), and lists the
 # nets whose pins changed. eco_route.tcl routes just those nets against the held layout. The
 # level's metal-free swap round then runs on the extracted result, as release 1.0's did.
-ECO1_ARGS := ECO_PREFIX=eco1 ECO_RISER_CLEAR_UM=3 ECO_FILL_MARGIN_UM=3 ECO_MAX_DISPLACEMENT_UM=20 \
+ECO1_ARGS := ECO_PREFIX=eco1 ECO_RISER_CLEAR_UM=3 ECO_KEEP_OUT_UM=1.08 ECO_FILL_MARGIN_UM=5 ECO_MAX_DISPLACEMENT_UM=20 \
 	ECO_CLOCK_FLOPS='u_core_regs.*'
+# The swap round after the copy aims past the ECO's own setup goal (+6.6 ps at SS), takes any
+# faster flavour and keeps the grade's hold guards, since the copied cones have none of the
+# released rounds' swaps.
+ECO1_SWAP_ARGS := ECO_METAL_FREE=1 ECO_SWAP_STEPS=all ECO_SWAP_GAIN=path ECO_SWAP_BARRED=1 ECO_MAX_SWAPS=3000 \
+	ECO_SETUP_MARGIN=8 ECO_SLVT_LIMIT_PCT=28 ECO_HOLD_GUARD=20 ECO_HOLD_GUARD_INSIDE=10
 eco_work = WORK_HOME=$(BUILD)/$(1) RESULTS_DIR=$(BUILD)/$(1)/results LOG_DIR=$(BUILD)/$(1)/logs \
 	REPORTS_DIR=$(BUILD)/$(1)/reports OBJECTS_DIR=$(BUILD)/$(1)/objects
 
 functional_eco.result = results/6_eco.done
-functional_eco.vars = NUM_CORES=$(NUM_CORES) $(ECO1_ARGS) $(rxeq_top.eco_args)
+functional_eco.vars = NUM_CORES=$(NUM_CORES) $(ECO1_ARGS) $(ECO1_SWAP_ARGS)
 define functional_eco.steps
 rm -f $(BUILD)/$(1)/results/6_eco.done
 mkdir -p $(BUILD)/$(1)/reports
@@ -612,30 +617,44 @@ $(call orfs,$(1)) $(call eco_work,$(1)_patch) run RUN_SCRIPT=$(PROJECT)/flow/scr
 	RUN_LOG_NAME_STEM=6_eco_patch ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_PATCH=$(BUILD)/$(1)/results/eco_patch.tcl \
 	ECO_OUT_ODB=$(BUILD)/$(1)_patch/results/6_eco_patch.odb ECO_ROUTE_NETS=$(BUILD)/$(1)_patch/results/route_nets.txt \
 	ECO_REMOVED=$(BUILD)/$(1)_patch/results/removed_cells.txt $(ECO1_ARGS)
-$(call orfs,$(1)) $(call eco_work,$(1)_patch) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_route.tcl \
-	RUN_LOG_NAME_STEM=6_eco_route ECO_ROUTE_ODB=$(BUILD)/$(1)_patch/results/6_eco_patch.odb \
-	ECO_ROUTE_NETS=$(BUILD)/$(1)_patch/results/route_nets.txt ECO_ROUTE_RESULT=$(BUILD)/$(1)_patch/results/6_1_fill.odb
+for attempt in 1 2 3; do \
+	rm -f $(BUILD)/$(1)_patch/results/route_nets.txt.marked; \
+	$(call orfs,$(1)) $(call eco_work,$(1)_patch) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_route.tcl \
+		RUN_LOG_NAME_STEM=6_eco_route_$$attempt ECO_ROUTE_ODB=$(BUILD)/$(1)_patch/results/6_eco_patch.odb \
+		ECO_ROUTE_NETS=$(BUILD)/$(1)_patch/results/route_nets.txt \
+		ECO_ROUTE_RESULT=$(BUILD)/$(1)_patch/results/6_1_fill.odb && break; \
+	[ -s $(BUILD)/$(1)_patch/results/route_nets.txt.marked ] && [ $$attempt -lt 3 ] || exit 1; \
+	sort -u -o $(BUILD)/$(1)_patch/results/route_nets.txt $(BUILD)/$(1)_patch/results/route_nets.txt \
+		$(BUILD)/$(1)_patch/results/route_nets.txt.marked; \
+done
 cp $(TOP_RESULTS)/6_final.sdc $(BUILD)/$(1)_patch/results/6_1_fill.sdc
 $(call orfs,$(1)) $(call eco_work,$(1)_patch) do-6_report do-gds
 $(foreach ext,$(FINAL_FILES),cp $(BUILD)/$(1)_patch/results/6_final.$(ext) $(BUILD)/$(1)/results/6_patched.$(ext) &&) true
+$(call orfs,$(1)) $(call eco_work,$(1)_patch) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_paths.tcl RUN_LOG_NAME_STEM=6_eco_paths \
+	ECO_PATHS_ODB=$(BUILD)/$(1)/results/6_patched.odb ECO_PATCH=$(BUILD)/$(1)/results/eco_patch.tcl \
+	ECO_PATHS_REPORT=$(BUILD)/$(1)/reports/eco_paths_patched.txt
 signoff run signoff/$(1).toml --only slack -D final=6_patched -j $(NUM_CORES) --out build/signoff/$(1)_patched || true
 python3 $(PROJECT)/flow/scripts/signoff_slack.py build/signoff/$(1)_patched/report.json > $(BUILD)/$(1)/results/6_patched_slack.txt
 rm -rf $(BUILD)/$(1)_eco
 $(call orfs,$(1)) $(call eco_dirs,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	ECO_ODB=$(BUILD)/$(1)/results/6_patched.odb ECO_SPEF=$(BUILD)/$(1)/results/6_patched.spef \
-	ECO_SIGNOFF_SLACK="$$(cat $(BUILD)/$(1)/results/6_patched_slack.txt)" ECO_REQUIRE_SIGNOFF_SLACK=1 $(rxeq_top.eco_args)
+	ECO_SIGNOFF_SLACK="$$(cat $(BUILD)/$(1)/results/6_patched_slack.txt)" ECO_REQUIRE_SIGNOFF_SLACK=1 $(ECO1_SWAP_ARGS)
 if [ -f $(BUILD)/$(1)_eco/results/6_1_fill.odb ]; then \
 	$(call orfs,$(1)) $(call eco_dirs,$(1)) do-6_report do-gds && \
 	$(foreach ext,$(FINAL_FILES),cp $(BUILD)/$(1)_eco/results/6_final.$(ext) $(BUILD)/$(1)/results/6_final.$(ext) &&) true; \
 else \
 	$(foreach ext,$(FINAL_FILES),cp $(BUILD)/$(1)/results/6_patched.$(ext) $(BUILD)/$(1)/results/6_final.$(ext) &&) true; \
 fi
+$(call orfs,$(1)) $(call eco_work,$(1)_patch) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_paths.tcl RUN_LOG_NAME_STEM=6_eco_paths_final \
+	ECO_PATHS_ODB=$(BUILD)/$(1)/results/6_final.odb ECO_PATCH=$(BUILD)/$(1)/results/eco_patch.tcl \
+	ECO_PATHS_REPORT=$(BUILD)/$(1)/reports/eco_paths_final.txt
 touch $(BUILD)/$(1)/results/6_eco.done
 endef
 
 rxeq_top_eco1.functional_eco.inputs = $(rxeq_top.read) flow/rxeq_top/route.mk constraints/rxeq_top.sdc \
-	signoff/rxeq_top_eco1.toml flow/scripts/db_cells.py flow/scripts/eco_cones.py flow/scripts/eco_patch.tcl flow/scripts/eco_route.tcl \
-	flow/scripts/wire_shapes.tcl flow/scripts/eco.tcl flow/scripts/eco_swap.tcl flow/scripts/signoff_slack.py \
+	signoff/rxeq_top_eco1.toml flow/scripts/db_cells.py flow/scripts/eco_cones.py flow/scripts/eco_patch.tcl \
+	flow/scripts/eco_blocking.py flow/scripts/eco_route.tcl flow/scripts/eco_route_held.tcl flow/scripts/eco_route_check.tcl \
+	flow/scripts/wire_shapes.tcl flow/scripts/eco_paths.tcl flow/scripts/eco.tcl flow/scripts/eco_swap.tcl flow/scripts/signoff_slack.py \
 	$(BUILD)/rxeq_top_eco1/results/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/6_final.odb \
 	$(TOP_RESULTS)/6_final.spef $(TILE_GDS)
 

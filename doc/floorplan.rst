@@ -729,3 +729,65 @@ channels and keep-outs, and the scan chains from each ``scan_in`` to its ``scan_
 gate ``flow/scripts/ci_check.tcl`` fails on any SDC pattern that matches nothing, on any
 finding of ``check_setup`` (unconstrained endpoints, unclocked registers, missing port
 delays, loops), and on any supply pin or grid shape that is not connected.
+
+ECO 1 (release 1.2)
+-------------------
+
+Release 1.2 adds the DAC code window as a functional ECO of the released tops. The released
+RTL, scripts and levels stay as they are. The change stands in ``eco/eco1.patch``, and ``make
+eco1-src`` applies it to a copy in ``build/eco1``. The levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``clk_core``
+     - starts from
+     - built by
+   * - ``rxeq_top_eco1``
+     - 903.3 ps
+     - ``rxeq_top``'s final database (release 1.0)
+     - ``make top-eco-eco1`` (stage ``functional_eco``)
+   * - ``rxeq_top_113g_eco1``
+     - 846.2 ps
+     - ``rxeq_top_eco1``'s final database
+     - ``make top-eco-113g-eco1`` (stage ``grade_eco``, as ``rxeq_top_113g``)
+
+The patched top is synthesized by the released script and settings (``make eco1-synth``, into
+``build/flow/rxeq_top_eco1``). ``flow/scripts/eco_cones.py`` then finds what the released
+database lacks. Synthesis restructures logic well away from an RTL change, so the two netlists
+are matched by function. Every net is simulated on 8,192 random patterns with register outputs,
+ports and macro outputs as shared inputs. A register, clock gate or macro input whose pattern
+differs has changed, and so has one whose cone differs in structure and which yosys's SAT
+solver cannot prove equal. Walking back from each changed input, a net that a released net (or
+its complement) matches in pattern and support is proved equal by SAT and taken from the
+database, through the released cell that drives it. Every other gate is copied. A net that is
+almost constant over the patterns, such as an address decode, is matched only through that
+proof.
+
+``flow/scripts/eco_patch.tcl`` applies the result to a copy of the released final database:
+
+- copied gates under names ``eco1_*``, an inverter where a match is the complement, and the
+  new registers as SDFH scan flops under their RTL names
+- the changed registers' inputs moved to their new nets, and every combinational cell that
+  then drives nothing removed, with the list of removed cells written out
+- each new cell started at the centre of the placed cells it connects to, fillers removed
+  around those places only, every start cell locked, a blockage over the column of the
+  ``clk_core`` riser (3 um either side of ``clk_riser_1``), and detailed placement into the free
+  sites, then filler placement
+- each new flop clocked from the leaf net of the nearest start flop of the core registers, and
+  the new flops put in the scan chain of the nearest core register that has a successor, right
+  behind it
+- the nets whose pins changed listed for routing, with their old wires removed
+
+``flow/scripts/eco_route.tcl`` routes only those nets. In a scratch session read from the DEF,
+every other net becomes special wiring with its own shapes, so the router keeps it, and the new
+wiring is spliced back into the patched database. The level's metal-free swap round then runs
+on the extracted result, because the copied cones come from synthesis in LVT and RVT and lose
+the swaps of the released rounds.
+
+The 113.4375 GBd ECO level takes ``rxeq_top_eco1`` through the grade's round instead of copying
+the cones into ``rxeq_top_113g`` a second time. The cone copy, placement and routing are then
+made and tried once, both ECO levels have the same cells, places and wires (as the two grades
+of releases 1.0 and 1.1 do), and the grade's method stays the released one. Its ``[frozen]``
+table compares it with release 1.1's top.

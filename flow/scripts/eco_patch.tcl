@@ -42,7 +42,11 @@ proc output_net {inst pin} {
     }
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-        set net [new_net "${::prefix}_[$inst getName]_$pin"]
+        set name [$inst getName]
+        if {![string match "${::prefix}_*" $name]} {
+            set name "${::prefix}_$name"
+        }
+        set net [new_net "${name}_$pin"]
         $iterm connect $net
     }
     return $net
@@ -74,7 +78,7 @@ proc db_net {name} {
     lassign [dict get $::eco_sources $name] kind inst pin
     switch $kind {
         copied {
-            set net [new_net "${::prefix}_net[string trim $name _]"]
+            set net [output_net [find_inst "${::prefix}_[string trim $inst _]"] $pin]
         }
         released - cell {
             set net [output_net [find_inst $inst] $pin]
@@ -111,16 +115,24 @@ foreach {name cell} $eco_new_registers {
     if {![regsub {^DFFHQN} $cell SDFH scan_cell]} {
         error "eco patch: new register $name is a $cell"
     }
-    set flop [new_inst $scan_cell $name]
+    set flop [new_inst $scan_cell [string map {[ \\[ ] \\]} $name]]
     [$flop findITerm SE] connect $enable_net
     lappend new_flops $flop
 }
 
 # copied gates
+# A net of the patched netlist can pass through buffers that are not copied, so a copied gate's
+# output net is named after the gate, and every gate is made before any is connected.
 foreach {name cell pins} $eco_copied {
-    set inst [new_inst $cell "${prefix}_[string trim $name _]"]
+    new_inst $cell "${prefix}_[string trim $name _]"
+}
+foreach {name cell pins} $eco_copied {
+    set inst [find_inst "${prefix}_[string trim $name _]"]
     dict for {pin net} $pins {
-        [$inst findITerm $pin] connect [db_net $net]
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] eq "NULL"} {
+            $iterm connect [db_net $net]
+        }
     }
 }
 
@@ -218,9 +230,75 @@ proc centre {inst} {
     return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
+# Each new cell goes to the nearest point outside the tiles and their keep-outs (a channel, a
+# strip or a margin) and outside the column of the clk_core riser in the centre channel.
+set keep_out [expr {int($::env(ECO_KEEP_OUT_UM) * $units)}]
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend tiles [list [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
+            [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]]
+    }
+}
 set riser [find_inst clk_riser_1]
 lassign [box_centre $riser] riser_x riser_y
 set riser_clear [expr {int($::env(ECO_RISER_CLEAR_UM) * $units)}]
+set site [expr {[[[lindex [$block getRows] 0] getSite] getHeight]}]
+
+proc legal {x y} {
+    if {abs($x - $::riser_x) < $::riser_clear} {
+        return 0
+    }
+    foreach tile $::tiles {
+        lassign $tile x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc escapes {x y} {
+    set points {}
+    foreach tile $::tiles {
+        lassign $tile x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            lappend points [list [expr {$x0 - $::site}] $y] [list [expr {$x1 + $::site}] $y] \
+                [list $x [expr {$y0 - $::site}]] [list $x [expr {$y1 + $::site}]]
+        }
+    }
+    if {abs($x - $::riser_x) < $::riser_clear} {
+        lappend points [list [expr {$::riser_x - $::riser_clear - $::site}] $y] \
+            [list [expr {$::riser_x + $::riser_clear + $::site}] $y]
+    }
+    return $points
+}
+
+proc nearest_legal {x y} {
+    set candidates [list [list $x $y]]
+    for {set round 0} {$round < 3} {incr round} {
+        foreach point $candidates {
+            lappend candidates {*}[escapes {*}$point]
+        }
+        set candidates [lsort -unique $candidates]
+    }
+    set best {}
+    foreach point $candidates {
+        lassign $point px py
+        if {![legal $px $py]} continue
+        set d [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $d < $best_distance} {
+            set best $point
+            set best_distance $d
+        }
+    }
+    if {$best eq ""} {
+        error "eco patch: no free place near [expr {$x / double($::units)}] [expr {$y / double($::units)}]"
+    }
+    return $best
+}
+
 set unplaced $new_insts
 for {set pass 0} {$pass < 8 && [llength $unplaced]} {incr pass} {
     set waiting {}
@@ -230,10 +308,7 @@ for {set pass 0} {$pass < 8 && [llength $unplaced]} {incr pass} {
             lappend waiting $inst
             continue
         }
-        lassign $point x y
-        if {abs($x - $riser_x) < $riser_clear} {
-            set x [expr {$x < $riser_x ? $riser_x - $riser_clear : $riser_x + $riser_clear}]
-        }
+        lassign [nearest_legal {*}$point] x y
         $inst setLocation [expr {int($x)}] [expr {int($y)}]
         $inst setPlacementStatus PLACED
     }
@@ -243,7 +318,7 @@ if {[llength $unplaced]} {
     error "eco patch: [llength $unplaced] new cells have no placed neighbour"
 }
 
-# fillers around the new cells
+# fillers and decaps around the new cells
 set margin [expr {int($::env(ECO_FILL_MARGIN_UM) * $units)}]
 set xs {}
 set ys {}
@@ -257,13 +332,13 @@ set window [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mat
 lassign $window window_x0 window_y0 window_x1 window_y1
 set fillers_removed {}
 foreach inst [$block getInsts] {
-    if {![string match FILL* [[$inst getMaster] getName]]} continue
+    if {![string match FILL* [[$inst getMaster] getName]] && ![string match DECAP* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
     if {[$box xMax] <= $window_x0 || [$box xMin] >= $window_x1 || [$box yMax] <= $window_y0 || [$box yMin] >= $window_y1} continue
     lappend fillers_removed [$inst getName]
     odb::dbInst_destroy $inst
 }
-puts [format "eco patch: %d fillers removed in (%.1f %.1f) (%.1f %.1f)" [llength $fillers_removed] \
+puts [format "eco patch: %d fillers and decaps removed in (%.1f %.1f) (%.1f %.1f)" [llength $fillers_removed] \
     {*}[lmap value $window { expr {$value / double($units)} }]]
 
 # a blockage keeps the riser's column free while the new cells are legalised
@@ -383,6 +458,34 @@ foreach name [dict keys $touched] {
         dict set route $name 1
     }
 }
+set changed_nets [dict size $route]
+
+# Wires over the new cells' pins are routed again too (eco_blocking.py).
+set boxes_file [file rootname $::env(ECO_ROUTE_NETS)]_boxes.txt
+set out [open $boxes_file w]
+foreach inst $new_insts {
+    set box [$inst getBBox]
+    puts $out "[$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+close $out
+set def_file [file rootname $::env(ECO_ROUTE_NETS)]_placed.def
+write_def $def_file
+set blocking_file [file rootname $::env(ECO_ROUTE_NETS)]_blocking.txt
+puts [exec python3 $::env(FLOW_SCRIPTS)/eco_blocking.py --def $def_file --boxes $boxes_file --out $blocking_file]
+file delete $def_file
+set file [open $blocking_file]
+foreach name [split [string trim [read $file]] "\n"] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco patch: no net $name in the database"
+    }
+    if {![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+        dict set route $name 1
+    }
+}
+close $file
+puts "eco patch: [expr {[dict size $route] - $changed_nets}] nets with wires over new cells routed again"
 foreach name [dict keys $route] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
