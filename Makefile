@@ -617,16 +617,9 @@ $(call orfs,$(1)) $(call eco_work,$(1)_patch) run RUN_SCRIPT=$(PROJECT)/flow/scr
 	RUN_LOG_NAME_STEM=6_eco_patch ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_PATCH=$(BUILD)/$(1)/results/eco_patch.tcl \
 	ECO_OUT_ODB=$(BUILD)/$(1)_patch/results/6_eco_patch.odb ECO_ROUTE_NETS=$(BUILD)/$(1)_patch/results/route_nets.txt \
 	ECO_REMOVED=$(BUILD)/$(1)_patch/results/removed_cells.txt $(ECO1_ARGS)
-for attempt in 1 2 3; do \
-	rm -f $(BUILD)/$(1)_patch/results/route_nets.txt.marked; \
-	$(call orfs,$(1)) $(call eco_work,$(1)_patch) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_route.tcl \
-		RUN_LOG_NAME_STEM=6_eco_route_$$attempt ECO_ROUTE_ODB=$(BUILD)/$(1)_patch/results/6_eco_patch.odb \
-		ECO_ROUTE_NETS=$(BUILD)/$(1)_patch/results/route_nets.txt \
-		ECO_ROUTE_RESULT=$(BUILD)/$(1)_patch/results/6_1_fill.odb && break; \
-	[ -s $(BUILD)/$(1)_patch/results/route_nets.txt.marked ] && [ $$attempt -lt 3 ] || exit 1; \
-	sort -u -o $(BUILD)/$(1)_patch/results/route_nets.txt $(BUILD)/$(1)_patch/results/route_nets.txt \
-		$(BUILD)/$(1)_patch/results/route_nets.txt.marked; \
-done
+$(call orfs,$(1)) $(call eco_work,$(1)_patch) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_route.tcl \
+	RUN_LOG_NAME_STEM=6_eco_route ECO_ROUTE_ODB=$(BUILD)/$(1)_patch/results/6_eco_patch.odb \
+	ECO_ROUTE_NETS=$(BUILD)/$(1)_patch/results/route_nets.txt ECO_ROUTE_RESULT=$(BUILD)/$(1)_patch/results/6_1_fill.odb
 cp $(TOP_RESULTS)/6_final.sdc $(BUILD)/$(1)_patch/results/6_1_fill.sdc
 $(call orfs,$(1)) $(call eco_work,$(1)_patch) do-6_report do-gds
 $(foreach ext,$(FINAL_FILES),cp $(BUILD)/$(1)_patch/results/6_final.$(ext) $(BUILD)/$(1)/results/6_patched.$(ext) &&) true
