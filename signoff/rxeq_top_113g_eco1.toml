@@ -1,5 +1,5 @@
 # Sign-off of the top level with ECO 1 (DAC code window), 113.4375 GBd
-include = "signoff/rxeq_top_113g_eco1.limits.toml"
+include = ["signoff/rxeq_top_113g_eco1.limits.toml", "signoff/rxeq_top_eco1_frozen.toml"]
 design = "designs/rxeq_top_113g_eco1.json"
 
 # The top's gate-level runs simulate 16 tiles beside its netlist.
@@ -23,7 +23,7 @@ gds = "build/flow/$level/results/$final.gds"
 start = "build/flow/rxeq_top_113g/results/6_final.odb"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "ECO 1 adds the changed cones in free sites and routes only their nets, so every start cell, pin and wire stays where it was"
+reason = "ECO 1 adds its cells in free sites and routes only the nets it needs against the held layout. The names that signoff/rxeq_top_eco1_frozen.toml excepts are the gates that drove only the changed registers, removed with their nets, the 14 new flops (new clock-tree leaves), and the routed nets: the new ones, those whose pins changed, and those whose M1 or M2 wires lay over a new cell and so covered its pins"
 
 # ECO 1's own targets, on sign-off's figures against the start database
 [[goal]]

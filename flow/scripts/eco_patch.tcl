@@ -188,7 +188,7 @@ while {[llength $queue]} {
             lappend inputs [[$iterm getNet] getName]
         }
     }
-    lappend removed [list [$driver getName] [$master getName]]
+    lappend removed [list [$driver getName] [$master getName] $name]
     odb::dbInst_destroy $driver
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -502,4 +502,25 @@ foreach entry $removed {
 }
 close $out
 puts "eco patch: [dict size $route] nets to route, [llength $new_nets] of them new"
+
+# Names that sign-off's frozen check must except, as it prints them: removed cells and their
+# nets, the new flops (clock-tree leaves) and every net that is routed again
+set names {}
+foreach entry $removed {
+    lappend names [lindex $entry 0] [lindex $entry 2]
+}
+foreach flop $new_flops {
+    lappend names [$flop getName]
+}
+lappend names {*}[dict keys $route]
+set names [lsort -unique [lmap name $names { string map {\\ ""} $name }]]
+set out [open $::env(ECO_FROZEN_EXCEPT) w]
+puts $out "# Written by flow/scripts/eco_patch.tcl: what ECO 1 changes in the released top, for \[frozen\]"
+puts $out "\[frozen\]"
+puts $out "except = \["
+foreach name $names {
+    puts $out "  \"$name\","
+}
+puts $out "\]"
+close $out
 write_db $::env(ECO_OUT_ODB)
