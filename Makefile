@@ -618,12 +618,15 @@ $(call orfs,$(1)) $(call eco_work,$(1)_patch) run RUN_SCRIPT=$(PROJECT)/flow/scr
 	ECO_OUT_ODB=$(BUILD)/$(1)_patch/results/6_eco_patch.odb ECO_ROUTE_NETS=$(BUILD)/$(1)_patch/results/route_nets.txt \
 	ECO_REMOVED=$(BUILD)/$(1)_patch/results/removed_cells.txt ECO_FROZEN_EXCEPT=$(BUILD)/$(1)/results/frozen_except.toml \
 	$(ECO1_ARGS)
-cmp $(BUILD)/$(1)/results/frozen_except.toml signoff/rxeq_top_eco1_frozen.toml || \
-	{ echo "ECO 1 changes other names than signoff/rxeq_top_eco1_frozen.toml excepts; commit the new list after review"; exit 1; }
 $(call orfs,$(1)) $(call eco_work,$(1)_patch) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_route.tcl \
 	RUN_LOG_NAME_STEM=6_eco_route ECO_ROUTE_ODB=$(BUILD)/$(1)_patch/results/6_eco_patch.odb \
 	ECO_ROUTE_NETS=$(BUILD)/$(1)_patch/results/route_nets.txt ECO_ROUTE_RESULT=$(BUILD)/$(1)_patch/results/6_1_fill.odb
 cp $(TOP_RESULTS)/6_final.sdc $(BUILD)/$(1)_patch/results/6_1_fill.sdc
+$(call orfs,$(1)) $(call eco_work,$(1)_patch) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_except.tcl RUN_LOG_NAME_STEM=6_eco_except \
+	ECO_EXCEPT_ODB=$(BUILD)/$(1)_patch/results/6_1_fill.odb ECO_ROUTE_NETS=$(BUILD)/$(1)_patch/results/route_nets.txt \
+	ECO_FROZEN_EXCEPT=$(BUILD)/$(1)/results/frozen_except.toml
+cmp $(BUILD)/$(1)/results/frozen_except.toml signoff/rxeq_top_eco1_frozen.toml || \
+	{ echo "ECO 1 changes other names than signoff/rxeq_top_eco1_frozen.toml excepts; commit the new list after review"; exit 1; }
 $(call orfs,$(1)) $(call eco_work,$(1)_patch) do-6_report do-gds
 cp $(BUILD)/$(1)_patch/results/6_1_fill.sdc $(BUILD)/$(1)_patch/results/6_final.sdc
 $(foreach ext,$(FINAL_FILES),cp $(BUILD)/$(1)_patch/results/6_final.$(ext) $(BUILD)/$(1)/results/6_patched.$(ext) &&) true
@@ -650,7 +653,7 @@ endef
 
 rxeq_top_eco1.functional_eco.inputs = $(rxeq_top.read) flow/rxeq_top/route.mk constraints/rxeq_top.sdc \
 	signoff/rxeq_top_eco1.toml signoff/rxeq_top_eco1_frozen.toml flow/scripts/db_cells.py flow/scripts/eco_cones.py flow/scripts/eco_patch.tcl \
-	flow/scripts/eco_blocking.py flow/scripts/eco_route.tcl flow/scripts/eco_route_held.tcl flow/scripts/eco_route_check.tcl \
+	flow/scripts/eco_blocking.py flow/scripts/eco_except.tcl flow/scripts/eco_route.tcl flow/scripts/eco_route_held.tcl flow/scripts/eco_route_check.tcl \
 	flow/scripts/wire_shapes.tcl flow/scripts/eco_paths.tcl flow/scripts/eco.tcl flow/scripts/eco_swap.tcl flow/scripts/signoff_slack.py \
 	$(BUILD)/rxeq_top_eco1/results/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/6_final.odb \
 	$(TOP_RESULTS)/6_final.spef $(TILE_GDS)

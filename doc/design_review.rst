@@ -217,3 +217,69 @@ clock skew and shift still hold.
        no less than before where it did not. Flat timing judges hold at FF after the rounds.
      - ``make flat-timing GRADE=113g`` in make-signoff-7: FLAT TIMING PASS, hold at FF +6.6 ps flat against +4.0 ps (tile) and +4.9 ps (top), setup +5.1 ps (run record *113.4375 GBd
        grade*)
+
+ECO 1: DAC code window
+----------------------
+
+ECO 1 adds ``DAC_WINDOW`` to the released tops (see *DAC code window (release 1.2)* in
+:doc:`integration` and *ECO 1 (release 1.2)* in :doc:`floorplan`). Findings E1 to E5 come from
+working cases through the ECO's plan against the released run records before the ECO was
+written. Where a cover below is still open, the run record *ECO 1* says how far it got.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 39 8 24 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - 1.0's routed ECO round on the top took a whole-die first pass of 47 minutes, reached 302
+       markers and was abandoned (DRT-1231 on ``u_dac_bank.dac_code[184]/SI``). The router also
+       moves neighbours and clock wires, which ``[frozen]`` ``clock_tree`` does not compare.
+     - high
+     - Only the ECO's nets are routed, in a scratch session that holds every other wire as
+       special wiring, and spliced back; every metal and via layer is frozen with the routed
+       nets excepted by name; new cells stay out of the riser's column.
+     - open. eco1-trial-5 and eco1-stage-1: 993 nets routed in 16 minutes, router 0
+       violations, every held wire unchanged (the script's own check), and sign-off's
+       ``frozen`` names only the excepted nets; the routes around the new cells are too long
+       to close timing (run record *ECO 1*)
+   * - E2
+     - ``ahb_rules`` reads 0x11C and expects ERROR, so a register there fails the released bench.
+     - medium
+     - ``DAC_WINDOW`` at 0x120.
+     - the nine released runs pass unchanged on the patched RTL; ``window_rules`` reads and
+       writes 0x11C and gets ERROR
+   * - E3
+     - The engine's code path and the core registers' decode are the top's worst paths. Two
+       comparisons and a select in series on the code path cost about 60 ps at SS, and a
+       copied cone loses the released swap rounds.
+     - medium
+     - The limit sits in the engine, beside the non-decreasing rule (one comparison beside an
+       existing one and one level of selection), and the window register's decode and refusal
+       are judged when the request is taken, into one flag each. The plan's fully parallel
+       form was kept as option A for the trial. The swap round runs after the copy.
+     - open. Option B's new paths were measured at both grades (eco1-trial-5: setup -1,712 ps
+       at 903.3 ps, -1,769 ps at 846.2 ps, dominated by wire length), option A's were not
+   * - E4
+     - A limit after the DAC bank's write select would limit AHB codes too, no case wrote a code
+       outside the window over AHB, and a reset of ``hclk`` alone was not tested with a window
+       set.
+     - medium
+     - The limit is in the engine; bench cases for both.
+     - ``window_codes`` (AHB codes 20 and 60 outside [42, 46] read back unchanged, then brought
+       to 42 and 46) and ``window_resets`` (``hresetn`` alone with L = H = 20, read back once the
+       bridge is up); a copy with AHB codes limited fails ``window_codes``
+   * - E5
+     - The ECO's own targets were measured by the project's scripts with an escape, so a round
+       that adds 2,000 cells or leaves +0.5 ps would pass.
+     - medium
+     - ``[[goal]]`` entries on sign-off's figures in each ECO level's configuration: cells added
+       at most 250, none moved, setup at least +6.6 ps (903.3 ps) and +3.5 ps (846.2 ps), hold at
+       least +2.9 ps.
+     - open. eco1-stage-1's partial sign-off gives the figures (cells_added 345, cells_moved 0,
+       nets_rerouted 1,096); the misses stand in ``signoff/pending``, and no bound on
+       nets_rerouted is set until a layout closes

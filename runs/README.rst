@@ -684,13 +684,64 @@ standard-cell area, tiles excluded at the top.
      - 0
      - 0 deck
      -
+   * - make-eco1-1
+     - both grades
+     - ``make top-eco-113g`` from an empty build folder at 3107026 (flow and sign-off inputs of 1.0 and 1.1 as released), 8 threads
+     - 1.0 and 1.1 levels rebuilt to their final layouts for ECO 1; the top's synthesized netlist equal byte for byte to a synthesis from the placed tile's views
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-tile-12
+     - 1.0
+     - make-eco1-1's tile
+     - SIGNOFF PASS, 27 passed
+     - +7.5
+     - 0
+     - +4.5
+     - 0
+     - 0 deck
+     -
+   * - eco1-trial-1 to -4
+     - top, ECO 1
+     - copies of make-eco1-1's routed top (``6_finish``), options A and B of the patch (:doc:`eco1`)
+     - placement failed (trials 1, 2), then the held-layout router stuck at 650 to 4,171 violations (trials 3, 4)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - eco1-trial-5
+     - top, ECO 1
+     - as -4, nets with M1 or M2 wires over new cells routed too
+     - B: 345 cells, 993 nets routed, router 0 violations, 39 new ``check_drc`` markers, held nets unchanged; A not finished
+     - -1,712.0 (903.3 ps), -1,769.1 (846.2 ps)
+     -
+     - +10.8
+     - 0
+     -
+     -
+   * - eco1-stage-1
+     - top, ECO 1, 903.3 ps
+     - ``make top-eco-eco1`` on make-eco1-1's final top at 9a07728, finished by hand after a missing ``.sdc`` copy (fixed); swap round stopped
+     - 345 cells added, 111 removed, 0 moved, 1,096 nets rerouted; 361 slew and 17 capacitance misses
+     - -1,541.0
+     - -29,064.8
+     - +11.5
+     - 0
+     -
+     -
 
 The records: :doc:`placement` (the placement runs of both levels), :doc:`sizing` (the choice
 of ``NUM_TAPS``), :doc:`checks` (the project's own checks, each seen to fail once) and
 :doc:`routing` (clock trees, routing and the first sign-off of both levels) and
 :doc:`closure` (the runs at the frozen outline), :doc:`tile_views` (the tile's timing
 views against flat timing), :doc:`eco` (the ECO stage, tried on the previous pass) and
-:doc:`handoff` (the read-backs of the hand-off views). Sign-off's own
+:doc:`handoff` (the read-backs of the hand-off views), :doc:`grade_113g` (the 113.4375 GBd grade) and
+:doc:`eco1` (ECO 1, the DAC code window, in progress). Sign-off's own
 figures of each recorded run are in ``signoff.csv`` (written by ``signoff run --record``).
 Report excerpts: ``register_file_timing.txt`` (the hand-off report of the register file),
 ``scan_shift.txt``, ``targets.txt`` and ``flat_timing.txt``. The layouts are drawn by

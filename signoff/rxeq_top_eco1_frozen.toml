@@ -188,7 +188,6 @@ except = [
   "_03305_",
   "_03548_",
   "_03618_",
-  "_03650_",
   "_03755_",
   "_03756_",
   "_03757_",
@@ -224,8 +223,6 @@ except = [
   "_04038_",
   "_04039_",
   "_04042_",
-  "_05560_",
-  "_05571_",
   "_05577_",
   "_05724_",
   "_05725_",
@@ -375,7 +372,6 @@ except = [
   "_08784_",
   "_08805_",
   "_08808_",
-  "_08809_",
   "_08811_",
   "_08812_",
   "_08820_",
@@ -1037,7 +1033,6 @@ except = [
   "net12061",
   "net12062",
   "net12068",
-  "net12136",
   "net12138",
   "net12235",
   "net12236",
@@ -1195,17 +1190,14 @@ except = [
   "net16862",
   "net16956",
   "net17118",
-  "net17140",
   "net17469",
   "net17666",
   "net17784",
-  "net17915",
   "net17939",
   "net17947",
   "net18014",
   "net18048",
   "net18171",
-  "net18226",
   "net18471",
   "net18472",
   "net20",

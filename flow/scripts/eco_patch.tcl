@@ -486,12 +486,19 @@ foreach name [split [string trim [read $file]] "\n"] {
 }
 close $file
 puts "eco patch: [expr {[dict size $route] - $changed_nets}] nets with wires over new cells routed again"
+# The wires of the nets to route go. Their shapes are kept, so that a net whose new route comes
+# out the same is not listed as changed (eco_except.tcl).
+source $::env(FLOW_SCRIPTS)/wire_shapes.tcl
+set out [open $::env(ECO_ROUTE_NETS).before w]
 foreach name [dict keys $route] {
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    puts $out [list $name [wire_shapes::signature $net]]
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
+close $out
 
 set out [open $::env(ECO_ROUTE_NETS) w]
 puts $out [join [lsort [dict keys $route]] "\n"]

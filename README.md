@@ -19,8 +19,13 @@ figures, the 113.4375 GBd levels were made from them as metal-free ECOs, and `ma
 gave SIGNOFF PASS on all four levels with every project check
 passing on both grades (the grade's last `make signoff GRADE=113g`: tile 28 and top 31 checks passed, flat timing +5.1 ps at SS and +6.6 ps at FF). `signoff run --release` passes on both levels of the new
 grade (release-check-3), and the views of both grades were written and read back (handoff-6).
-`signoff/pending` is empty. The figures by grade are in the table below, the history of the
-grade's ECO in `runs/grade_113g.rst`.
+The figures by grade are in the table below, the history of the grade's ECO in
+`runs/grade_113g.rst`.
+
+**Release 1.2 (ECO 1, the DAC code window) is open and not signed off.** Its RTL, model and
+benches pass, and its ECO stage copies, places and routes the change into release 1.0's top, but
+the routed result misses setup by 1,541 ps (see *Release 1.2 (open)* below and `runs/eco1.rst`).
+`signoff/pending` lists the ECO levels' misses; releases 1.0 and 1.1 have none.
 
 ## Grades and releases
 
@@ -184,6 +189,29 @@ Open weaknesses of the grade, none of them a target:
   machine was shut down during it); its layouts were compared byte for byte, and make-signoff-7
   signed 1.0 off again.
 
+## Release 1.2 (open)
+
+Release 1.2 is to add `DAC_WINDOW` (0x120, the window [L, H] of codes that the threshold engine
+may write, see the interface and the integration notes) to both grades as a functional ECO of
+the released tops: levels `rxeq_top_eco1` (106.25 GBd, from `rxeq_top`'s final database) and
+`rxeq_top_113g_eco1` (113.4375 GBd, from `rxeq_top_eco1` through the grade's swap round), with
+the released tiles. The released RTL, scripts and levels are unchanged: the change is
+`eco/eco1.patch`, which `make eco1-src` applies to a copy in `build/eco1`. Neither ECO level is
+signed off. State at commit of this README (runs in `runs/eco1.rst`):
+
+| item | state | run |
+|---|---|---|
+| RTL, model, benches | the nine released runs pass unchanged on the patched RTL, and the three new runs pass; mutants 30 of 30 and 19 of 20, coverage 100% of lines and 99.36% of branches; four-state passes | bench runs on the patch; CI |
+| patch found in the netlist | 65 changed register inputs; 291 gates copied, 40 inverters, 14 new scan flops (345 cells), 111 gates removed | eco-cones-4, eco1-stage-1 |
+| placement and routing | new cells in free sites, no start cell moved, the riser's column kept free; 993 nets routed against the held layout, router 0 violations, every held wire unchanged; `frozen` passes with the listed exceptions (`signoff/rxeq_top_eco1_frozen.toml`) | eco1-trial-5, eco1-stage-1 |
+| timing | setup -1,541 ps at SS (903.3 ps), 361 slew misses; hold +11.5 ps at FF. The routes around the new cells are up to 3.7 times their span, and some new cells sit 70 um from their loads | eco1-stage-1 |
+| goals | cells added 345 (at most about 250), cells moved 0, setup and hold not met | eco1-stage-1 |
+| `rxeq_top_113g_eco1`, views, power, `--release`, `make signoff-all` | not run | |
+
+`make signoff ECO=eco1` and `make signoff GRADE=113g ECO=eco1` build and sign off an ECO level
+with the project's checks, and `make signoff-all` covers all six levels. `--early` does not
+apply to an ECO level, which starts from a routed database.
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`:
@@ -198,8 +226,10 @@ rules in Verilator, LMS turns past 65,535 visits included) and the four-state ru
 lock,design,bench,mutants,coverage` on both levels, takes the tile through global placement with
 the flow's own checks (unconstrained endpoints, constraints that match nothing, unconnected
 supplies, floorplan and scan targets), and runs `signoff run --early` on the tile's placed
-database and on the top's netlist, synthesized against views of the placed tile. For the
-113.4375 GBd grade it adds `signoff run --only lock,design` of `rxeq_tile_113g` and
+database and on the top's netlist, synthesized against views of the placed tile. For ECO 1 it
+applies the patch (`make eco1-src`) and runs `signoff run --only lock,design,bench,mutants,coverage`
+of `rxeq_top_eco1` on the patched RTL and bench, and `--only lock,design` of `rxeq_top_113g_eco1`
+(both ECO levels share them). For the 113.4375 GBd grade it adds `signoff run --only lock,design` of `rxeq_tile_113g` and
 `rxeq_top_113g` and `--early` of both grade configurations on the same placed tile and
 synthesized top, and it runs the bridge test at both clock ratios (`clk_core` at 903.3 and
 846.2 ps against `hclk` at 2.5 ns). The grades share the RTL and the benches, so the bench,
@@ -253,6 +283,7 @@ repository does not hold.
 | `rtl/` | SystemVerilog, one module a file: `tile/`, `top/`, `common/` (clock gate and synchroniser wrappers) |
 | `model/` | Python reference model, vector generator and unit tests |
 | `tb/` | self-checking benches of the tile and the top |
+| `eco/` | ECO 1's patch of the RTL, model and top bench, applied to a copy by `make eco1-src` |
 | `tests/` | bench vectors (`cases/`, generated), the project's own checks, the CI script |
 | `constraints/` | SDC of each level, modes `func` and `shift` |
 | `flow/` | ORFS configuration and hook scripts of each level |
