@@ -717,7 +717,7 @@ standard-cell area, tiles excluded at the top.
    * - eco1-trial-5
      - top, ECO 1
      - as -4, nets with M1 or M2 wires over new cells routed too
-     - B: 345 cells, 993 nets routed, router 0 violations, 39 new ``check_drc`` markers, held nets unchanged; A not finished
+     - B: 345 cells, 993 nets routed, router 0 violations, 39 new ``check_drc`` markers, held nets unchanged; A (1,368 nets) stopped at 6 router violations
      - -1,712.0 (903.3 ps), -1,769.1 (846.2 ps)
      -
      - +10.8

@@ -147,8 +147,9 @@ change.
 Not done, and next
 ------------------
 
-- Option A routed through eco1-trial-5 but had not finished when the session ended; its timing
-  was not measured, so E3's comparison of the two options at both grades is incomplete.
+- Option A (583 cells, 1,368 nets in eco1-trial-5) had come down to 6 router violations when it
+  was stopped to free cores for CI; its timing was not measured, so E3's comparison of the two
+  options at both grades is incomplete.
 - The new cells must sit next to their loads with room for pin access: place them by the
   weighted position of their critical connections, size their drivers for the wires, and keep
   rerouted held nets short (route the nets of the ECO window together, or pick sites free of

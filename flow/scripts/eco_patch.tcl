@@ -202,7 +202,7 @@ while {[llength $queue]} {
 puts "eco patch: [llength $new_insts] cells added, [llength $removed] removed"
 
 # Placement
-# Each new cell starts at the centre of the placed cells it connects to (nets of up to 16 pins),
+# Each new cell starts at the median place of the placed cells it connects to (nets of up to 16 pins),
 # away from the clk_core riser in the centre channel. Fillers are removed around those places
 # only, every start cell is locked, and detailed placement puts the new cells in the free sites.
 proc box_centre {inst} {
@@ -227,7 +227,8 @@ proc centre {inst} {
     if {![llength $xs]} {
         return {}
     }
-    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set middle [expr {[llength $xs] / 2}]
+    return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
 }
 
 # Each new cell goes to the nearest point outside the tiles and their keep-outs (a channel, a
