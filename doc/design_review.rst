@@ -263,7 +263,8 @@ written. Where a cover below is still open, the run record *ECO 1* says how far 
        are judged when the request is taken, into one flag each. The plan's fully parallel
        form was kept as option A for the trial. The swap round runs after the copy.
      - open. Option B's new paths were measured at both grades (eco1-trial-5: setup -1,712 ps
-       at 903.3 ps, -1,769 ps at 846.2 ps, dominated by wire length), option A's were not
+       at 903.3 ps and -1,769 ps at 846.2 ps, dominated by wire length; eco1-trial-6 with the
+       median placement: -325 ps and -382 ps), option A's were not
    * - E4
      - A limit after the DAC bank's write select would limit AHB codes too, no case wrote a code
        outside the window over AHB, and a reset of ``hclk`` alone was not tested with a window

@@ -724,6 +724,16 @@ standard-cell area, tiles excluded at the top.
      - 0
      -
      -
+   * - eco1-trial-6
+     - top, ECO 1
+     - as -5, each new cell started at the median place of its connections (bb0f004)
+     - 345 cells, 976 nets routed, router 0 violations, 46 new ``check_drc`` markers, held nets unchanged
+     - -325.3 (903.3 ps), -382.4 (846.2 ps)
+     -
+     - +5.7
+     - 0
+     -
+     -
    * - eco1-stage-1
      - top, ECO 1, 903.3 ps
      - ``make top-eco-eco1`` on make-eco1-1's final top at 9a07728, finished by hand after a missing ``.sdc`` copy (fixed); swap round stopped

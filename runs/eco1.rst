@@ -135,6 +135,35 @@ at 423 um when routed around the new cells, and ``eco1_20450`` (MAJx2) was place
 its only load and drove 314 um of wire. The stage's swap round was stopped, because swaps
 cannot recover such wires.
 
+Median placement (eco1-trial-6)
+-------------------------------
+
+The mean place of a cell's connections lies between far ends (the read-code registers in the
+channel, the window registers in the north strip), and the nearest legal point from there can be
+far from every load. eco1-trial-6 starts each new cell at the median place of its connections
+instead, on the same copy as eco1-trial-5: 976 nets routed (389 of them over new cells), router
+0 violations, 46 new ``check_drc`` markers, every held wire unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - worst setup into changed registers, SS
+     - worst hold, FF
+   * - eco1-trial-5, mean place, 903.3 / 846.2 ps
+     - -1,712.0 / -1,769.1
+     - +32.2 (level +10.8)
+   * - eco1-trial-6, median place, 903.3 ps
+     - -325.3 (``write_code[4]``)
+     - +31.9 (level +5.7)
+   * - eco1-trial-6, median place, 846.2 ps, grade tile views
+     - -382.4
+     - +31.9 (level +5.7)
+
+The engine's ``write_code`` inputs (-289 to -325 ps), ``window_high`` and ``core_rsp_error``
+remain the worst. The median start is committed in ``eco_patch.tcl`` and has not yet run in the
+make stage.
+
 Frozen table
 ------------
 
@@ -150,9 +179,10 @@ Not done, and next
 - Option A (583 cells, 1,368 nets in eco1-trial-5) had come down to 6 router violations when it
   was stopped to free cores for CI; its timing was not measured, so E3's comparison of the two
   options at both grades is incomplete.
-- The new cells must sit next to their loads with room for pin access: place them by the
-  weighted position of their critical connections, size their drivers for the wires, and keep
-  rerouted held nets short (route the nets of the ECO window together, or pick sites free of
-  M2 wires). Three different attempts are open before the goals can be declared missed.
+- The new cells must sit next to their loads with room for pin access. After the median start
+  (a first step: -325 ps), the next steps are to place by the critical connections, size the
+  new drivers for their wires, and keep rerouted held nets short (route the nets of the ECO
+  window together, or pick sites free of M2 wires). The goals are not declared missed before
+  three different, well-founded attempts.
 - ``rxeq_top_113g_eco1``, the hand-off views, power, ``--release`` and the clean ``make
   signoff-all`` wait for a closing ECO layout.

@@ -24,7 +24,7 @@ The figures by grade are in the table below, the history of the grade's ECO in
 
 **Release 1.2 (ECO 1, the DAC code window) is open and not signed off.** Its RTL, model and
 benches pass, and its ECO stage copies, places and routes the change into release 1.0's top, but
-the routed result misses setup by 1,541 ps (see *Release 1.2 (open)* below and `runs/eco1.rst`).
+the routed result misses setup by 1,541 ps, and by 325 ps in the best trial (see *Release 1.2 (open)* below and `runs/eco1.rst`).
 `signoff/pending` lists the ECO levels' misses; releases 1.0 and 1.1 have none.
 
 ## Grades and releases
@@ -205,6 +205,7 @@ signed off. State at commit of this README (runs in `runs/eco1.rst`):
 | patch found in the netlist | 65 changed register inputs; 291 gates copied, 40 inverters, 14 new scan flops (345 cells), 111 gates removed | eco-cones-4, eco1-stage-1 |
 | placement and routing | new cells in free sites, no start cell moved, the riser's column kept free; 993 nets routed against the held layout, router 0 violations, every held wire unchanged; `frozen` passes with the listed exceptions (`signoff/rxeq_top_eco1_frozen.toml`) | eco1-trial-5, eco1-stage-1 |
 | timing | setup -1,541 ps at SS (903.3 ps), 361 slew misses; hold +11.5 ps at FF. The routes around the new cells are up to 3.7 times their span, and some new cells sit 70 um from their loads | eco1-stage-1 |
+| timing, median placement | setup -325.3 ps at 903.3 ps and -382.4 ps at 846.2 ps into the engine's `write_code`; hold +5.7 ps (the best so far, not yet through the make stage) | eco1-trial-6 |
 | goals | cells added 345 (at most about 250), cells moved 0, setup and hold not met | eco1-stage-1 |
 | `rxeq_top_113g_eco1`, views, power, `--release`, `make signoff-all` | not run | |
 
