@@ -315,8 +315,10 @@ top-final: top-route
 	$(call run_stage,rxeq_top,finish)
 
 # ECO stage of each level (see eco.steps); its work folder is build/flow/LEVEL_eco
-eco_dirs = WORK_HOME=$(BUILD)/$(1)_eco RESULTS_DIR=$(BUILD)/$(1)_eco/results LOG_DIR=$(BUILD)/$(1)_eco/logs \
-	REPORTS_DIR=$(BUILD)/$(1)_eco/reports OBJECTS_DIR=$(BUILD)/$(1)_eco/objects
+# ORFS folders of work folder $(1)
+eco_work = WORK_HOME=$(BUILD)/$(1) RESULTS_DIR=$(BUILD)/$(1)/results LOG_DIR=$(BUILD)/$(1)/logs \
+	REPORTS_DIR=$(BUILD)/$(1)/reports OBJECTS_DIR=$(BUILD)/$(1)/objects
+eco_dirs = $(call eco_work,$(1)_eco)
 
 .PHONY: tile-eco top-eco
 tile-eco: tile-final
@@ -598,9 +600,6 @@ ECO1_ARGS := ECO_PREFIX=eco1 ECO_RISER_CLEAR_UM=3 ECO_KEEP_OUT_UM=1.08 ECO_FILL_
 # released rounds' swaps.
 ECO1_SWAP_ARGS := ECO_METAL_FREE=1 ECO_SWAP_STEPS=all ECO_SWAP_GAIN=path ECO_SWAP_BARRED=1 ECO_MAX_SWAPS=3000 \
 	ECO_SETUP_MARGIN=8 ECO_SLVT_LIMIT_PCT=28 ECO_HOLD_GUARD=20 ECO_HOLD_GUARD_INSIDE=10
-eco_work = WORK_HOME=$(BUILD)/$(1) RESULTS_DIR=$(BUILD)/$(1)/results LOG_DIR=$(BUILD)/$(1)/logs \
-	REPORTS_DIR=$(BUILD)/$(1)/reports OBJECTS_DIR=$(BUILD)/$(1)/objects
-
 functional_eco.result = results/6_eco.done
 functional_eco.vars = NUM_CORES=$(NUM_CORES) $(ECO1_ARGS) $(ECO1_SWAP_ARGS)
 define functional_eco.steps

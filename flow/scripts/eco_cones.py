@@ -491,8 +491,7 @@ def write_tcl(path, patch):
             handle.write(f"  {braced(net)} {{{kind} {braced(name)} {braced(pin or '')}}}\n")
         handle.write("}\nset eco_copied {\n")
         for name, gate in patch["copied"].items():
-            pins = " ".join(f"{pin} {braced(net)}" for pin, net in sorted(gate["pins"].items())
-                            if pin not in liberty_outputs(gate["cell"], gate["pins"]) or True)
+            pins = " ".join(f"{pin} {braced(net)}" for pin, net in sorted(gate["pins"].items()))
             handle.write(f"  {braced(name)} {gate['cell']} {{{pins}}}\n")
         handle.write("}\nset eco_sinks {\n")
         for sink in patch["changed_sinks"]:

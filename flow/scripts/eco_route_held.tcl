@@ -128,6 +128,9 @@ dict for {net type} $held_types {
 puts "eco route: global route in [expr {[clock seconds] - $start}] s"
 
 # detailed route
+# The arguments are those of eco.tcl's detailed route, less the repair of supply vias (the
+# supplies are held here). eco.tcl is an input of the released ECO stages, so it is not
+# changed to share them.
 set start [clock seconds]
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
