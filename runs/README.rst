@@ -758,4 +758,5 @@ Report excerpts: ``register_file_timing.txt`` (the hand-off report of the regist
 ``flow/scripts/layout_picture.py`` (each cell in the colour of its unit): ``rxeq_tile_placed.png``,
 ``rxeq_top_placed.png`` and ``rxeq_tile_routed.png`` with the tiles as grey boxes at the top, and
 ``rxeq_top_routed.png`` (top-route-8c) with the tiles' own cells drawn in and a legend of the
-units. :doc:`power` gives the power of both levels by unit on the sustained workload.
+units; ``rxeq_top_eco1_trial6.png`` is eco1-trial-6's layout with ECO 1's copied cells in red
+(``--mark eco1_``). :doc:`power` gives the power of both levels by unit on the sustained workload.

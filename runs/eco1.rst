@@ -161,7 +161,8 @@ instead, on the same copy as eco1-trial-5: 976 nets routed (389 of them over new
      - +31.9 (level +5.7)
 
 The engine's ``write_code`` inputs (-289 to -325 ps), ``window_high`` and ``core_rsp_error``
-remain the worst. The median start is committed in ``eco_patch.tcl`` and has not yet run in the
+remain the worst. ``rxeq_top_eco1_trial6.png`` draws this layout, the ECO's copied cells in red
+at the middle of the row (``flow/scripts/layout_picture.py --mark eco1_``). The median start is committed in ``eco_patch.tcl`` and has not yet run in the
 make stage.
 
 Frozen table

@@ -14,6 +14,7 @@ parser.add_argument("--tile-odb", help="routed tile database, whose cells are dr
 parser.add_argument("--png", required=True)
 parser.add_argument("--width", type=int, default=1200)
 parser.add_argument("--stretch", type=float, default=1.0, help="vertical scale over the horizontal one")
+parser.add_argument("--mark", help="cells whose names begin with this prefix form a unit of their own, in red")
 args = parser.parse_args()
 
 # unit colours
@@ -37,6 +38,8 @@ unit_colours = {
     "u_wrap_link": (255, 255, 255),
     "u_reset_pipe": (160, 90, 255),
 }
+if args.mark:
+    unit_colours[args.mark.rstrip("_")] = (255, 30, 30)
 spare_colours = [(128, 128, 0), (255, 250, 200), (200, 70, 70), (120, 120, 230)]
 no_unit = "no unit"
 no_unit_colour = (105, 105, 115)
@@ -48,6 +51,8 @@ drawn_types = {"CORE", "CORE_TIEHIGH", "CORE_TIELOW"}
 
 
 def unit_of(name):
+    if args.mark and name.startswith(args.mark):
+        return args.mark.rstrip("_")
     head = re.split(r"[./]", name)[0]
     return head if head != name and head.startswith("u_") else no_unit
 
