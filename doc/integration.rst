@@ -354,8 +354,8 @@ synchroniser first samples the pin low, and runs again from the fifth edge after
 release (*Resets* in :doc:`interface`). From at most two ``hclk`` cycles after ``hresetn``
 falls, the slave holds ``ahb_hreadyout`` high and ``ahb_hresp`` low.
 
-The two resets may be released in either order. The bridge joins the two domains within 16
-``hclk`` cycles of the later release. Software starts as follows:
+The two resets may be released in either order; the bridge joins the two domains within the
+bound given under *Resets* in :doc:`interface`. Software starts as follows:
 
 #. After ``hresetn`` rises, the first transfer is taken. ``ID`` and ``STATUS`` are answered in
    ``hclk`` whatever the state of the core.
@@ -470,8 +470,9 @@ slave holds ``ahb_hreadyout`` high and ``ahb_hresp`` low. The first transfer aft
 is taken, and accesses from 0x100 up get ERROR until the bridge is up.
 
 With either reset, an access in flight may end in ERROR, and a core write that was already
-launched may or may not have landed. Software should read such a register back, or write it
-again, once ``STATUS`` bit 0 is set.
+launched may or may not take effect (*Resets* in :doc:`interface` bounds when). Software should
+read such a register back, or write it again, once ``STATUS`` bit 0 is set: that access executes
+after the launched write, whatever its outcome.
 
 Test mode
 ---------

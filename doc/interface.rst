@@ -326,6 +326,9 @@ Where requests meet
      - the counter saturates at 65,535 and stays there until cleared
    * - level write against the six level reads
      - the reads in the execution cycle see the old level; reads from the next cycle see the new one
+   * - integrator, A or step write against the data path
+     - as a level write, the execution cycle uses the old value and the next cycle the new one.
+       The FFE takes a new integrator one cycle later, through its coefficient register
    * - integrator write against an LMS update
      - cannot meet: an AHB write is refused while ``lms_enable`` is high, and no update happens
        while it is low
@@ -336,10 +339,10 @@ Top register map (AHB-Lite)
 ---------------------------
 
 Byte addresses, 32-bit word transfers only. A transfer with ``ahb_hsize`` other than 2, an
-address not a multiple of 4, an unmapped address, a write to a read-only register, or a write
-refused below gets the two-cycle ERROR response: ``ahb_hresp`` high with ``ahb_hreadyout`` low,
-then ``ahb_hresp`` high with ``ahb_hreadyout`` high. The number of wait states of an OKAY
-transfer is not fixed.
+address not a multiple of 4, an unmapped address, a write to a read-only register, a read of
+``CLEAR_CMD``, or a write refused below gets the two-cycle ERROR response: ``ahb_hresp`` high
+with ``ahb_hreadyout`` low, then ``ahb_hresp`` high with ``ahb_hreadyout`` high. The number of
+wait states of an OKAY transfer is not fixed. Bits not listed read 0 and are ignored on a write.
 
 .. list-table::
    :header-rows: 1
@@ -356,8 +359,9 @@ transfer is not fixed.
    * - 0x004
      - ``STATUS``
      - R
-     - bit 0: the bridge is up (both domains out of reset and joined), bit 1: the core domain is
-       in reset; answered in ``hclk``
+     - bit 0: the bridge is up (both domains out of reset and joined); bit 1: set from at most 3
+       ``hclk`` cycles after the core reset acts until the bridge handshake after it ends. Bit 0
+       is never set with it; answered in ``hclk``
    * - 0x100
      - ``CTRL``
      - RW
@@ -378,7 +382,8 @@ transfer is not fixed.
      - ``LOOP_STATUS``
      - R
      - bit 0 threshold turn active, bit 1 LMS turn active, bit 2 clear pass, bits 5:3 bisection
-       round (6 = tracking), bits 9:6 tile of the current visit
+       round (6 = tracking), bits 9:6 tile of the current visit; bits 2 and 9:6 read 0 outside a
+       threshold turn
    * - 0x114
      - ``CLEAR_CMD``
      - W
@@ -387,7 +392,7 @@ transfer is not fixed.
    * - 0x118
      - ``CLEAR_DATA``
      - R
-     - ``{8'h00, level, counter}`` returned by the last read and clear; reset 0
+     - ``{8'h00, level, counter}`` returned by the last accepted read and clear; reset 0
    * - 0x120
      - ``DAC_WINDOW``
      - RW
@@ -409,16 +414,16 @@ transfer is not fixed.
 Writes to ``DAC`` are refused while ``thr_run`` is set or a threshold turn is active. A write to
 ``DAC_WINDOW`` is refused in the same cases, and when its L is greater than its H. A write to
 ``CLEAR_CMD`` is refused when the tile refuses it. A tile register access is refused when the
-tile refuses it. Plain reads are always allowed. Every access to an address from 0x100 up is
-carried to the core domain, and is refused while the bridge is down (core in reset, or either
-side not yet joined after a reset).
+tile refuses it. Plain reads of readable registers are always allowed. Every access to an
+address from 0x100 up is carried to the core domain, and is refused while the bridge is down
+(core in reset, or either side not yet joined after a reset).
 
 The core registers take a request from the bridge at one edge and decode it in the cycle after
-it. A ``DAC`` write is judged in that decode cycle. A ``DAC_WINDOW`` write is judged one cycle
-earlier, on ``thr_run``, the threshold-turn flag (``LOOP_STATUS`` bit 0) and the written L and H
-as they stand in the cycle before the taking edge. Reserved bits of ``DAC_WINDOW`` read 0 and
-are ignored on a write. In releases 1.0 and 1.1, 0x120 is unmapped and answers ERROR; 0x11C
-is unmapped in every release.
+it. A ``DAC`` write is judged in that decode cycle and, if taken, loads into ``dac_code`` at the
+fourth edge after it, before its response. A ``DAC_WINDOW`` write is judged one cycle earlier,
+on ``thr_run``, the threshold-turn flag (``LOOP_STATUS`` bit 0) and the written L and H as they
+stand in the cycle before the taking edge. In releases 1.0 and 1.1, 0x120 is unmapped and
+answers ERROR; 0x11C is unmapped in every release.
 
 Where AHB meets the loops
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -479,9 +484,10 @@ The bridge is reset as one unit. Each side's reset is synchronised into the othe
 acknowledged back; the request and response toggles are cleared only once the other side
 has stopped comparing them, so that a reset is never taken as a request or a response. An
 access in flight when either reset arrives is answered with ERROR if the slave is still
-answering; whether a core write already launched takes effect is not defined. The bridge is up
-again once both sides have left reset and completed the handshake, which takes at most 16
-``hclk`` cycles.
+answering; whether a core write already launched takes effect is not defined. If it does, it
+takes effect before any core access made after the reset executes, which can be after
+``STATUS`` bit 0 is set. The bridge is up again once both sides have left reset and completed
+the handshake, at most 16 ``hclk`` cycles after the later of the two releases at the pins.
 
 Latencies
 ---------

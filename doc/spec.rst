@@ -150,7 +150,8 @@ The sequencer is in one of three turns: idle, threshold or LMS, and never runs b
   ``lms_run`` is set, else idle. Ending mid-pass would apply one bisection round twice to the
   tiles already visited. An LMS turn ends when ``lms_run``
   is clear or after its last visit if ``thr_run`` is set; the next turn is then threshold if
-  ``thr_run`` is set, else idle. With one loop enabled, its turn does not end.
+  ``thr_run`` is set, else idle. With one loop enabled, its turn does not end. ``THR_PASSES``
+  and ``LMS_VISITS`` are read at each boundary, as ``CTRL`` is.
 - ``cnt_enable`` is high during threshold turns (clear pass included) and ``lms_enable`` during
   LMS turns. At every tile port both change at edge 2 of the first visit of the new turn, two
   register stages after the boundary.
@@ -172,7 +173,7 @@ Offsets are cycles of the visit of tile *t*:
      - read of counter *j* executes at the tile (no clear)
    * - 6 to 21
      - responses return; the engine forms the cumulative count F(i) = cnt(0) + ... + cnt(i)
-       and compares it with ``TARGET[i]``
+       and compares it with ``TARGET[i]`` as it stands at offset 6 + i
    * - 26 + i, i = 0 to 14
      - code *i* of tile *t* loads into the DAC bank (not in a clear pass); ``dac_code`` shows it
        from this cycle
