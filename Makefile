@@ -535,8 +535,8 @@ scan-shift:
 
 # Flat timing of the top with its 16 tiles as netlists, against sign-off of
 # each level, then the bad inputs it must refuse, judged on the same sessions.
-# flat-clocks judges clock insertion and skew from those sessions, so it runs
-# after flat-timing.
+# flat-clocks judges the clock insertion of every clk_core and hclk register and the
+# clk_core skew from those sessions, so it runs after flat-timing.
 .PHONY: flat-timing flat-clocks
 flat-timing:
 	$(check_env) python3 tests/flat_timing/flat_timing.py $(FLAT_ARGS)

@@ -167,6 +167,8 @@ must reach its flops 426.9 ps after the edge reaches our ``clk_core`` pin.
 
 .. figures from run make-signoff-4
 
+.. figures from run make-clocks-1
+
 .. list-table:: Clock arrival from the block's pin, in ps
    :header-rows: 1
    :widths: 40 16 16 14 14
@@ -211,13 +213,27 @@ must reach its flops 426.9 ps after the edge reaches our ``clk_core`` pin.
      - 68.9
      - not measured
      - 45.2
+   * - ``make flat-clocks``, mean late arrival over all 86 ``hclk`` registers
+     - make-clocks-1
+     - 504.4
+     - not measured
+     - 283.3
+   * - ``make flat-clocks``, latest ``hclk`` register
+     - make-clocks-1
+     - 506.5
+     - not measured
+     - 284.3
 
 Sign-off and ``make flat-clocks`` drive the pin through the SDC's ``BUFx2_ASAP7_75t_R``, so
 their figures include that driver's delay, and ``make flat-clocks`` reports the late arrival
 with the 5% derate. Both therefore sit above the midway figure that the Liberty carries. In the
 same flat session the top's own 3,157 registers arrive at 464.9 ps on average at SS and
-298.3 ps at FF. Sign-off's clocks check holds the top's 1,634 port registers within 19.7 ps
-of the mean at SS and 12.0 ps at FF (signoff-top-12).
+298.3 ps at FF. The latest flop of the block at SS is an ``hclk`` register of the AHB slave,
+since the ``hclk`` tree is delayed toward the tiles' ``clk_core`` arrival, and at FF a tile's
+``clk_core`` register; both clocks are within the 600 ps insertion target at both corners, and
+the 113.4375 GBd layouts give the same figures (make-clocks-1). Sign-off's clocks check holds
+the top's 1,634 port registers within 19.7 ps of the mean at SS and 12.0 ps at FF
+(signoff-top-12).
 
 Port timing
 -----------

@@ -744,6 +744,39 @@ standard-cell area, tiles excluded at the top.
      - 0
      -
      -
+   * - make-clocks-1
+     - both grades
+     - 1.0's and 1.1's levels rebuilt from an empty build folder at 5ec6915, 8 threads, then
+       ``make flat-timing`` and ``make flat-clocks`` of each grade with the ``hclk`` registers
+       measured (:doc:`checks`)
+     - flat timing and flat clocks pass on both grades; ``hclk`` insertion at most 506.5 ps at
+       SS and 284.3 ps at FF, ``clk_core`` 486.9 and 315.5 ps, skew 68.9 ps
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-tile-13, signoff-top-14
+     - 1.0
+     - make-clocks-1's layouts
+     - SIGNOFF PASS, 27 and 30 passed
+     - +7.5, +8.6
+     - 0
+     - +4.5, +4.9
+     - 0
+     - 0 deck
+     -
+   * - signoff-tile-113g-5, signoff-top-113g-4
+     - 1.1
+     - make-clocks-1's layouts
+     - SIGNOFF PASS, 28 and 31 passed
+     - +5.1, +5.5
+     - 0
+     - +4.0, +4.9
+     - 0
+     - 0 deck
+     -
 
 The records: :doc:`placement` (the placement runs of both levels), :doc:`sizing` (the choice
 of ``NUM_TAPS``), :doc:`checks` (the project's own checks, each seen to fail once) and

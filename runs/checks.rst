@@ -143,3 +143,54 @@ configurations (14 and 8 s) and ``--early`` of each on the tile's placed databas
 synthesized netlist (26 and 31 s), each ``SIGNOFF PARTIAL`` with every check run passing. The
 top's early run had no Liberty view of ``rxeq_tile_113g`` yet, so paths through the tiles were
 not judged there.
+
+Clock insertion of the ``hclk`` registers
+-----------------------------------------
+
+The insertion target counts from the block pin to any flop, but ``make flat-clocks`` listed only
+``all_registers -clock clk_core`` in its func sessions and judged only those against 600 ps.
+The top's ``hclk`` registers (the AHB slave with the ``hclk`` half of the bridge) were timed by
+sign-off's setup and hold checks but their insertion was never measured at any corner; the only
+``hclk`` figure was the hand-off Liberty's mean. The func sessions now write the late arrival of
+the rising edge, with the derates, at every register of both clocks (``clock``, ``pin``,
+``arrival_ps``), stop when a clock has no register, a register takes both clocks or a falling
+edge, or no clock arrives at one, and record each clock's count. ``clock_skew.py`` judges the
+latest register of each clock against 600 ps at SS and FF, keeps the ``clk_core`` skew check,
+and fails when either clock has no register or the counts disagree. A table of the old layout
+fails on its header, so sessions written before the change cannot be judged again.
+
+Run make-clocks-1: 1.0's and 1.1's levels rebuilt from an empty build folder at 5ec6915 (8
+threads), the four sign-offs (signoff-tile-13, signoff-top-14, signoff-tile-113g-5,
+signoff-top-113g-4, each SIGNOFF PASS with the released figures), then ``make flat-timing
+FLAT_ARGS="--jobs 3"`` and ``make flat-clocks`` for each grade, the two grades side by side
+(about 15 minutes). Excerpts of the 106.25 GBd run are in ``flat_timing.txt``::
+
+    corner clock    registers     min    mean insertion    skew  latest register
+    SS     clk_core     34437   418.1   466.4     486.9    68.9  u_wrap_link.pre_to_east[7]$_DFF_P_/CLK
+    SS     hclk            86   503.0   504.4     506.5       -  u_ahb_slave.bridge.hold_wdata[11]$_DFFE_PN_/CLK
+    FF     clk_core     34437   270.3   303.8     315.5    45.2  u_tile_12/u_level_rf/level_entry[13].value[6]$_SDFF_PP1_/CLK
+    FF     hclk            86   282.1   283.3     284.3       -  u_ahb_slave.bridge.hold_wdata[11]$_DFFE_PN_/CLK
+
+    CLOCK SKEW PASS: insertion of clk_core and hclk at most 600 ps and clk_core skew at most 100 ps at SS, FF
+
+``make flat-clocks GRADE=113g`` printed the same four rows and passed. The ``clk_core``
+figures equal make-signoff-4's. The ``hclk`` registers are the latest flops of the block at SS (506.5 ps, 19.6 ps after the latest ``clk_core`` register and
+93.5 ps inside the target), because the ``hclk`` tree is delayed toward the tiles' ``clk_core``
+arrival; at FF they arrive before the ``clk_core`` registers. There are 86 of them: the top's
+final netlist holds 3,243 scan flops, of which 3,157 are on ``clk_core``, and the floorplan's
+count of ``hclk`` flops is also 86. No figure misses its target, so ``signoff/pending`` gets no
+row.
+
+Bad inputs, each seen to fail (the first two are runs of ``refuse.sh``, part of ``make
+flat-timing``, on both grades; the third was run by hand once on the 106.25 GBd sessions)::
+
+    hclk_register_late (one hclk arrival at SS set to 650 ps in a copy of the sessions)
+        SS: hclk insertion 650.0 ps over 600, at u_ahb_slave.access_addr[0]$_DFFE_PP_/CLK
+    hclk_registers_missing (the hclk rows and count taken out of the SS copy)
+        CLOCK SKEW FAIL: .../negative/hclk_missing/sessions/func_SS/arrivals.tsv holds no hclk register
+    clock_skew.py --max-insertion-ps 500 (below the hclk figure, above the clk_core one)
+        SS: hclk insertion 506.5 ps over 500, at u_ahb_slave.bridge.hold_wdata[11]$_DFFE_PN_/CLK
+
+``flat timing refusals: 8 passed, 0 failed`` on each grade. The ECO levels
+(``rxeq_top_eco1``, ``rxeq_top_113g_eco1``) have no final layout in this build, so the check has
+not run on them; ``make signoff ECO=eco1`` runs it as one of its checks.

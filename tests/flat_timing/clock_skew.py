@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Clock insertion and skew over every clk_core register of the top and its tiles, from the flat func sessions."""
+"""Clock insertion at every register of both clocks, and clk_core skew over every clk_core register of the top
+and its tiles, from the flat func sessions."""
 
 import argparse
 import os
@@ -8,6 +9,9 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
+
+
+CLOCKS = ("clk_core", "hclk")
 
 
 class Failure(Exception):
@@ -38,24 +42,29 @@ def arguments(top_level):
 
 
 def arrivals(folder, sources, period):
-    """{pin: arrival in ps} from one func session, which must have ended at the period asked and be newer
-    than its inputs."""
+    """{clock: {pin: arrival in ps}} from one func session, which must have ended at the period asked, be newer
+    than its inputs and hold registers of every clock."""
     table, results = folder / "arrivals.tsv", folder / "results.txt"
     for path in (table, results):
         if not path.is_file():
             raise Failure(f"no {path}: run flat_timing.py first")
         if any(source.stat().st_mtime > path.stat().st_mtime for source in sources):
             raise Failure(f"{path} is older than its inputs: run flat_timing.py again")
-    found = {}
+    found = {clock: {} for clock in CLOCKS}
     lines = table.read_text().splitlines()
-    if not lines or lines[0] != "pin\tarrival_ps":
-        raise Failure(f"{table} has no header")
+    if not lines or lines[0] != "clock\tpin\tarrival_ps":
+        raise Failure(f"{table} has no header of a clock, a pin and an arrival")
     for number, line in enumerate(lines[1:], 2):
         try:
-            pin, value = line.split("\t")
-            found[pin] = float(value)
+            clock, pin, value = line.split("\t")
+            arrival = float(value)
         except ValueError:
-            raise Failure(f"{table} line {number} is not a pin and a number: {line!r}")
+            raise Failure(f"{table} line {number} is not a clock, a pin and a number: {line!r}")
+        if clock not in found:
+            raise Failure(f"{table} line {number} names clock {clock!r}, not one of {', '.join(CLOCKS)}")
+        if pin in found[clock]:
+            raise Failure(f"{table} line {number} repeats {pin}")
+        found[clock][pin] = arrival
     counted = dict(line.partition(" ")[::2] for line in results.read_text().splitlines())
     try:
         timed = float(counted["period_ps"])
@@ -63,8 +72,12 @@ def arrivals(folder, sources, period):
         raise Failure(f"{results} has no number for period_ps")
     if abs(timed - period) > 0.05:
         raise Failure(f"the session in {folder} timed clk_core at {timed:g} ps, and CORE_PERIOD_PS is {period:g}")
-    if counted.get("registers") != str(len(found)):
-        raise Failure(f"{table} holds {len(found)} registers, and {results} says {counted.get('registers')}")
+    for clock, pins in found.items():
+        if not pins:
+            raise Failure(f"{table} holds no {clock} register")
+        if counted.get(f"registers_{clock}") != str(len(pins)):
+            raise Failure(f"{table} holds {len(pins)} {clock} registers, and {results} says "
+                          f"{counted.get(f'registers_{clock}')}")
     return found, counted.get("tiles", "").split()
 
 
@@ -80,13 +93,17 @@ def main():
     if missing:
         raise Failure("inputs of the sessions are gone: " + ", ".join(missing))
 
-    measured, tiles = {}, None
+    both, tiles = {}, None
     for corner in options.corners:
-        measured[corner], tiles = arrivals(out / "sessions" / f"func_{corner}", sources, period)
-    pins = set(next(iter(measured.values())))
-    for corner, found in measured.items():
-        if set(found) != pins:
-            raise Failure(f"the corners time different registers ({corner}: {len(found)}, others: {len(pins)})")
+        both[corner], tiles = arrivals(out / "sessions" / f"func_{corner}", sources, period)
+    for clock in CLOCKS:
+        pins = set(both[options.corners[0]][clock])
+        for corner in options.corners:
+            if set(both[corner][clock]) != pins:
+                raise Failure(f"the corners time different {clock} registers ({corner}: {len(both[corner][clock])}, "
+                              f"{options.corners[0]}: {len(pins)})")
+    measured = {corner: both[corner]["clk_core"] for corner in options.corners}
+    pins = set(measured[options.corners[0]])
     if len(tiles) != options.tiles:
         raise Failure(f"the sessions found {len(tiles)} tiles, expected {options.tiles}")
 
@@ -102,24 +119,29 @@ def main():
     if len(sizes) != 1:
         raise Failure(f"the tiles hold different numbers of registers: {sorted(sizes)}")
 
-    print(f"Clock arrival at every clk_core register of {top_level}, func mode, from the clk_core port")
-    print("(late arrival of the rising edge with the OCV derate, in ps)")
+    print(f"Clock arrival at every register of {top_level}, func mode, from the port of its clock")
+    print("(late arrival of the rising edge with the OCV derate, in ps; skew is judged on clk_core only)")
     print()
-    print(f"{'corner':6} {'registers':>9} {'min':>7} {'mean':>7} {'insertion':>9} {'skew':>7}")
+    print(f"{'corner':6} {'clock':8} {'registers':>9} {'min':>7} {'mean':>7} {'insertion':>9} {'skew':>7}  latest register")
     failures = []
-    for corner, found in measured.items():
-        values = list(found.values())
-        insertion, skew = max(values), max(values) - min(values)
-        print(f"{corner:6} {len(values):9} {min(values):7.1f} {statistics.mean(values):7.1f} {insertion:9.1f} {skew:7.1f}")
-        latest, earliest = max(found, key=found.get), min(found, key=found.get)
-        if insertion > options.max_insertion_ps:
-            failures.append(f"{corner}: insertion {insertion:.1f} ps over {options.max_insertion_ps:g}, at {latest}")
-        if skew > options.max_skew_ps:
-            failures.append(f"{corner}: skew {skew:.1f} ps over {options.max_skew_ps:g}, "
-                            f"from {earliest} ({found[earliest]:.1f}) to {latest} ({found[latest]:.1f})")
+    for corner in options.corners:
+        for clock in CLOCKS:
+            found = both[corner][clock]
+            values = list(found.values())
+            insertion, skew = max(values), max(values) - min(values)
+            latest, earliest = max(found, key=found.get), min(found, key=found.get)
+            print(f"{corner:6} {clock:8} {len(values):9} {min(values):7.1f} {statistics.mean(values):7.1f} "
+                  f"{insertion:9.1f} {f'{skew:.1f}' if clock == 'clk_core' else '-':>7}  {latest}")
+            if insertion > options.max_insertion_ps:
+                failures.append(f"{corner}: {clock} insertion {insertion:.1f} ps over {options.max_insertion_ps:g}, "
+                                f"at {latest}")
+            if clock == "clk_core" and skew > options.max_skew_ps:
+                failures.append(f"{corner}: clk_core skew {skew:.1f} ps over {options.max_skew_ps:g}, "
+                                f"from {earliest} ({found[earliest]:.1f}) to {latest} ({found[latest]:.1f})")
 
     print()
     header = "".join(f" {corner + ' min':>8} {'mean':>7} {'max':>7} {'spread':>7}" for corner in measured)
+    print("clk_core registers")
     print(f"{'registers of':12} {'count':>6}{header}")
     for name in ["top"] + tiles:
         row = f"{name:12} {len(groups[name]):6}"
@@ -129,26 +151,31 @@ def main():
         print(row)
     print()
 
-    # the top's registers by unit
-    units = {}
-    for pin in groups["top"]:
-        name = pin.split("/", 1)[0].replace("\\", "")
-        units.setdefault(name.split(".", 1)[0] if "." in name else "other", []).append(pin)
-    print(f"{'top unit':16} {'count':>6}{header}")
-    for name in sorted(units):
-        row = f"{name:16} {len(units[name]):6}"
-        for found in measured.values():
-            values = [found[pin] for pin in units[name]]
-            row += f" {min(values):8.1f} {statistics.mean(values):7.1f} {max(values):7.1f} {max(values) - min(values):7.1f}"
-        print(row)
-    print()
+    # the top's registers by unit, for each clock
+    for clock in CLOCKS:
+        units = {}
+        for pin in both[options.corners[0]][clock]:
+            if clock == "clk_core" and pin not in groups["top"]:
+                continue
+            name = pin.split("/", 1)[0].replace("\\", "")
+            units.setdefault(name.split(".", 1)[0] if "." in name else "other", []).append(pin)
+        print(f"{clock} registers of the top")
+        print(f"{'top unit':16} {'count':>6}{header}")
+        for name in sorted(units):
+            row = f"{name:16} {len(units[name]):6}"
+            for corner in options.corners:
+                values = [both[corner][clock][pin] for pin in units[name]]
+                row += (f" {min(values):8.1f} {statistics.mean(values):7.1f} {max(values):7.1f} "
+                        f"{max(values) - min(values):7.1f}")
+            print(row)
+        print()
     if failures:
         print(f"CLOCK SKEW FAIL: {len(failures)} figures over their limits")
         for failure in failures:
             print("  " + failure)
         return 1
-    print(f"CLOCK SKEW PASS: insertion at most {options.max_insertion_ps:g} ps and skew at most "
-          f"{options.max_skew_ps:g} ps at {', '.join(measured)}")
+    print(f"CLOCK SKEW PASS: insertion of {' and '.join(CLOCKS)} at most {options.max_insertion_ps:g} ps and "
+          f"clk_core skew at most {options.max_skew_ps:g} ps at {', '.join(options.corners)}")
     return 0
 
 

@@ -132,27 +132,39 @@ foreach {side check} {max setup min hold} {
     step "$check timed"
 }
 
-# clock arrival at every clk_core register
-# The late arrival of the rising edge, from the clk_core port, with the
-# derates applied.
+# clock arrival at every register of both clocks
+# The late arrival of the rising edge, from the clock's port, with the
+# derates applied. A clock with no register, a register on both clocks or a
+# register that no clock reaches stops the session.
 if {$::env(SIGNOFF_MODE) eq "func"} {
-    set falling [all_registers -fall_clock clk_core -edge_triggered -cells]
-    if {[llength $falling]} {
-        error "[llength $falling] registers take the falling edge of clk_core, and only rising edges are measured"
-    }
     set arrivals [open $out/arrivals.tsv w]
-    puts $arrivals "pin\tarrival_ps"
-    set count 0
-    foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
-        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-        if {$path eq "NULL"} {
-            error "no clock arrives at [get_full_name $pin]"
+    puts $arrivals "clock\tpin\tarrival_ps"
+    set seen [dict create]
+    foreach clock {clk_core hclk} {
+        set falling [all_registers -fall_clock $clock -edge_triggered -cells]
+        if {[llength $falling]} {
+            error "[llength $falling] registers take the falling edge of $clock, and only rising edges are measured"
         }
-        puts $arrivals "[get_full_name $pin]\t[sta::time_sta_ui [$path arrival]]"
-        incr count
+        set count 0
+        foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+            set name [get_full_name $pin]
+            if {[dict exists $seen $name]} {
+                error "$name is clocked by both [dict get $seen $name] and $clock"
+            }
+            dict set seen $name $clock
+            set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+            if {$path eq "NULL"} {
+                error "no clock arrives at $name"
+            }
+            puts $arrivals "$clock\t$name\t[sta::time_sta_ui [$path arrival]]"
+            incr count
+        }
+        if {$count == 0} {
+            error "no register is clocked by $clock"
+        }
+        puts $results "registers_$clock $count"
     }
     close $arrivals
-    puts $results "registers $count"
     step "clock arrivals written"
 }
 

@@ -81,6 +81,44 @@ refuse sessions_at_another_period "^  func SS timed clk_core at [0-9.]+ ps, CORE
 refuse clocks_at_another_period "^CLOCK SKEW FAIL: the session in .* timed clk_core at [0-9.]+ ps, and CORE_PERIOD_PS is $other" \
     env CORE_PERIOD_PS=$other python3 tests/flat_timing/clock_skew.py --out "$out"
 
+# Copies of the func sessions with one hclk register's arrival at SS raised past the limit, and with
+# no hclk register: clock_skew.py must judge the hclk registers and fail without them.
+doctor_clocks() {
+    local copy=$1 edit=$2
+    rm -rf "$copy" && mkdir -p "$copy/sessions" || return 1
+    cp "$out/sessions/sources.txt" "$copy/sessions/" || return 1
+    for corner in SS FF; do
+        mkdir -p "$copy/sessions/func_$corner" &&
+            cp "$out/sessions/func_$corner/results.txt" "$out/sessions/func_$corner/arrivals.tsv" \
+                "$copy/sessions/func_$corner/" || return 1
+    done
+    python3 - "$copy/sessions/func_SS" "$edit" <<'PYTHON'
+import sys
+from pathlib import Path
+
+folder, edit = Path(sys.argv[1]), sys.argv[2]
+table, results = folder / "arrivals.tsv", folder / "results.txt"
+lines = table.read_text().splitlines()
+rows = [index for index, line in enumerate(lines) if line.startswith("hclk\t")]
+if not rows:
+    sys.exit(f"{table} has no hclk row to edit")
+if edit == "late":
+    clock, pin, _ = lines[rows[0]].split("\t")
+    lines[rows[0]] = f"{clock}\t{pin}\t650.0"
+else:
+    lines = [line for index, line in enumerate(lines) if index not in rows]
+    results.write_text("".join(line + "\n" for line in results.read_text().splitlines()
+                               if not line.startswith("registers_hclk ")))
+table.write_text("".join(line + "\n" for line in lines))
+PYTHON
+}
+doctor_clocks "$negative/hclk_late" late || exit 1
+refuse hclk_register_late "^  SS: hclk insertion 650.0 ps over 600, at " \
+    python3 tests/flat_timing/clock_skew.py --out "$negative/hclk_late"
+doctor_clocks "$negative/hclk_missing" missing || exit 1
+refuse hclk_registers_missing "^CLOCK SKEW FAIL: .*func_SS/arrivals.tsv holds no hclk register" \
+    python3 tests/flat_timing/clock_skew.py --out "$negative/hclk_missing"
+
 # Sign-off setup 57.1 ps worse at both levels (903.3 against 846.2 ps), and hold 13 ps better,
 # more than twice the tolerance away from any figure that passes.
 doctor "$tile_report" "$negative/tile_setup_lower.json" setup_slack_ns=-57.1 || exit 1

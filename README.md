@@ -47,8 +47,9 @@ passed, its figures within the recorded ones). The top closes at setup +8.6 ps a
 drew, LVS clean, IR drop 0.74% and 133.8 mW on the sustained workload. Its ECO stage is
 metal-free: 16 threshold-voltage swaps, and the last slew pin's driver (`place12887`, on a 159
 um decision-bus wire) resized from `BUFx3` to `BUFx4` in place, with no wire changed. On these
-layouts flat timing passes (+7.5 ps), the clock's insertion is at most 486.9 ps and its skew
-68.9 ps at SS, and scan shift, the targets and the four-state run pass. `signoff run --release`
+layouts flat timing passes (+7.5 ps), `clk_core`'s insertion is at most 486.9 ps and its skew
+68.9 ps at SS (`hclk`'s registers, not measured in that run, arrive at most 506.5 ps after their
+pin in make-clocks-1), and scan shift, the targets and the four-state run pass. `signoff run --release`
 passes on both levels with nothing open (release-check-2), and `make handoff` wrote every view
 of both levels, which `make handoff-check` read back (handoff-4). `signoff/pending` is empty.
 The release's layouts (tile-route-5 and top-route-10) are those of the previous rebuild again
@@ -93,7 +94,7 @@ signoff-top-12, and the project's checks on the same layouts. The runs are liste
 | `dac_code` output delay | 400 ps | in the SDC | signoff-top-12 `sdc` |
 | decision bus output delay | 450 ps | in the SDC | signoff-top-12 `sdc` |
 | AHB-Lite in and out | 1.35 ns | in the SDC | signoff-top-12 `sdc` |
-| clock insertion, pin to any flop | at most 600 ps | 486.9 ps at SS, 315.5 ps at FF | `make flat-clocks` |
+| clock insertion, pin to any flop | at most 600 ps | latest `clk_core` register 486.9 ps at SS and 315.5 ps at FF (make-signoff-4, and again in make-clocks-1); latest `hclk` register 506.5 ps at SS and 284.3 ps at FF (make-clocks-1, the first run that measured the 86 `hclk` registers) | `make flat-clocks` |
 | `clk_core` skew | 100 ps | 68.9 ps at SS and 45.2 ps at FF over all 34,437 registers; inside one tile 21.8 ps; top port registers 19.7 ps from the mean at SS | `make flat-clocks`, signoff-top-12 `clocks` |
 | clock slew at TT | 60 ps | tile 37.5 ps; top 28.2 ps | signoff-tile-10, signoff-top-12 `clocks` |
 | slew at SS | 320 ps | tile 259.7 ps; top 314.1 ps (the last pin over, place12886/A, met by the ECO stage's drive-up in place) | signoff-tile-10, signoff-top-12 `electrical` |
@@ -149,6 +150,7 @@ grade (make-signoff-6) and with the release's figures (make-signoff-7).
 | run | what | result |
 |---|---|---|
 | make-signoff-7 | from a fresh clone of 9262277 into an empty build folder, 8 threads: 1.0's levels to GDS and ECO, the grade's ECOs (tile-eco-113g-6 and top-eco-113g-1 at 427915a, after the tile's first round at 9262277 was stopped for its speed), then `make signoff` and `make signoff GRADE=113g` at 28fd202 on that build | 106.25 GBd: SIGNOFF PASS on both levels (signoff-tile-11, 27 passed; signoff-top-13, 30 passed), figures equal to release 1.0's, scan shift, flat timing (+7.5 and +6.6 ps), flat clocks (486.9 ps insertion, 68.9 ps skew), targets and four-state pass. 113.4375 GBd: SIGNOFF PASS on both levels (signoff-tile-113g-4, 28 passed; signoff-top-113g-3, 31 passed, ``record`` compared), scan shift, flat timing (+5.1 and +6.6 ps), flat clocks (insertion at most 486.9 ps and skew 68.9 ps at SS, as for 1.0), targets and four-state pass |
+| make-clocks-1 | 1.0's and 1.1's levels rebuilt from an empty build folder at 5ec6915 (flow and sign-off inputs as released), 8 threads; sign-off of the four levels, then `make flat-timing` and `make flat-clocks` of both grades with the clock insertion check extended to the `hclk` registers (`tests/flat_timing` as committed with this row) | SIGNOFF PASS on all four levels with the released figures (signoff-tile-13, 27 passed, +7.5/+4.5 ps; signoff-top-14, 30 passed, +8.6/+4.9 ps; signoff-tile-113g-5, 28 passed, +5.1/+4.0 ps; signoff-top-113g-4, 31 passed, +5.5/+4.9 ps); flat timing passes on both grades (+7.5 and +5.1 ps at SS, +6.6 ps at FF); flat clocks pass on both: 34,437 `clk_core` registers at most 486.9 ps (skew 68.9 ps) and 86 `hclk` registers at most 506.5 ps at SS, 315.5 and 284.3 ps at FF; the flat timing refusals 8 of 8 on each grade, the two new ones included |
 | release-check-3 | `signoff run --release` on `rxeq_tile_113g` and `rxeq_top_113g` | SIGNOFF PASS on both, nothing open (tile 28 passed, top 31 passed) |
 | handoff-6 | `make handoff` and `make handoff-check` of both grades, against their sign-off reports | every view of both grades written; read-back 24 checks passed for 106.25 GBd and 26 for 113.4375 GBd (the LEF and pin order of each grade level equal to 1.0's), 0 failed |
 
@@ -160,7 +162,7 @@ measured on the grade's layouts by the same checks):
 | `clk_core` setup at SS | 0 ps | tile +5.1 ps, top +5.5 ps, flat +5.1 ps | signoff-tile-113g-4, signoff-top-113g-3, `make flat-timing GRADE=113g` |
 | hold at FF | 0 ps | tile +4.0 ps, top +4.9 ps, flat +6.6 ps | the same |
 | ports (`cmp_therm`, `dac_code`, decision bus, AHB) | as 1.0 | in the SDC; worst input setup 89.5 ps and output setup 98.0 ps at SS at the top's ports | signoff `sdc`, handoff-6 |
-| clock insertion and skew | 600 ps, 100 ps | insertion at most 486.9 ps and skew 68.9 ps at SS, as for 1.0 | `make flat-clocks GRADE=113g` |
+| clock insertion and skew | 600 ps, 100 ps | insertion at most 486.9 ps on `clk_core` and skew 68.9 ps at SS, as for 1.0 (make-signoff-7 and make-clocks-1); `hclk` at most 506.5 ps at SS and 284.3 ps at FF (make-clocks-1) | `make flat-clocks GRADE=113g` |
 | SLVT share | 28% | tile 9.87%, top 0.56%, whole 9.41% | `make targets GRADE=113g` |
 | tile utilization, channels | 58%, 10 um | 58.66%, 7.992 um (the layout is 1.0's) | `make targets GRADE=113g` |
 | register file increment and read paths | met, no exception | worst setup +79.0 ps (SS), worst hold +31.3 ps (FF), at 846.2 ps | `make targets GRADE=113g` |
@@ -208,6 +210,7 @@ signed off. State at commit of this README (runs in `runs/eco1.rst`):
 | timing, median placement | setup -325.3 ps at 903.3 ps and -382.4 ps at 846.2 ps into the engine's `write_code`; hold +5.7 ps (the best so far, not yet through the make stage) | eco1-trial-6 |
 | goals | cells added 345 (at most about 250), cells moved 0, setup and hold not met | eco1-stage-1 |
 | `rxeq_top_113g_eco1`, views, power, `--release`, `make signoff-all` | not run | |
+| clock insertion of both clocks (`make flat-clocks ECO=eco1`, part of `make signoff ECO=eco1`) | not run: no ECO level has a final layout in the build yet | |
 
 `make signoff ECO=eco1` and `make signoff GRADE=113g ECO=eco1` build and sign off an ECO level
 with the project's checks, and `make signoff-all` covers all six levels. `--early` does not
