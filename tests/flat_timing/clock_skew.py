@@ -81,6 +81,15 @@ def arrivals(folder, sources, period):
     return found, counted.get("tiles", "").split()
 
 
+def columns(pins, by_corner):
+    """Minimum, mean, maximum and spread of the arrivals at pins, at each corner."""
+    row = ""
+    for found in by_corner:
+        values = [found[pin] for pin in pins]
+        row += f" {min(values):8.1f} {statistics.mean(values):7.1f} {max(values):7.1f} {max(values) - min(values):7.1f}"
+    return row
+
+
 def main():
     top_level, period = grade()
     options = arguments(top_level)
@@ -144,30 +153,20 @@ def main():
     print("clk_core registers")
     print(f"{'registers of':12} {'count':>6}{header}")
     for name in ["top"] + tiles:
-        row = f"{name:12} {len(groups[name]):6}"
-        for found in measured.values():
-            values = [found[pin] for pin in groups[name]]
-            row += f" {min(values):8.1f} {statistics.mean(values):7.1f} {max(values):7.1f} {max(values) - min(values):7.1f}"
-        print(row)
+        print(f"{name:12} {len(groups[name]):6}" + columns(groups[name], measured.values()))
     print()
 
     # the top's registers by unit, for each clock
     for clock in CLOCKS:
         units = {}
-        for pin in both[options.corners[0]][clock]:
-            if clock == "clk_core" and pin not in groups["top"]:
-                continue
+        for pin in groups["top"] if clock == "clk_core" else both[options.corners[0]][clock]:
             name = pin.split("/", 1)[0].replace("\\", "")
             units.setdefault(name.split(".", 1)[0] if "." in name else "other", []).append(pin)
         print(f"{clock} registers of the top")
         print(f"{'top unit':16} {'count':>6}{header}")
         for name in sorted(units):
-            row = f"{name:16} {len(units[name]):6}"
-            for corner in options.corners:
-                values = [both[corner][clock][pin] for pin in units[name]]
-                row += (f" {min(values):8.1f} {statistics.mean(values):7.1f} {max(values):7.1f} "
-                        f"{max(values) - min(values):7.1f}")
-            print(row)
+            by_corner = [both[corner][clock] for corner in options.corners]
+            print(f"{name:16} {len(units[name]):6}" + columns(units[name], by_corner))
         print()
     if failures:
         print(f"CLOCK SKEW FAIL: {len(failures)} figures over their limits")
